@@ -16,6 +16,43 @@ clock_tree_synthesis -root_buf [lindex $tech(cts_root_buffer) 0] -buf_list $tech
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
+# Take out the root buffer that the tree builder puts behind a clock gate
+# when no more than eight loads hang below it, so that the gate drives them
+# itself. A gate sits at the centre of its registers, and most byte groups
+# of the condition masks spread over more than 300 um, so the gates and
+# their roots met in the middle of the core: in the 50 um square at
+# (1250, 450) um, clock gates and tree buffers took 86% of the area after
+# the tree, and the detailed router spent most of its time there. Taking
+# out the 370 roots brought the densest square there from 99% to 93% of
+# cell area (run 09).
+set gate_roots {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $tech(clock_gates)} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [$iterm getInst] }
+  }
+  if {[llength $loads] != 1} continue
+  set root [lindex $loads 0]
+  if {[[$root getMaster] getName] ni [concat $tech(cts_root_buffer) $tech(cts_buffers)]} continue
+  set leaves 0
+  set out [$root getFirstOutput]
+  foreach iterm [[$out getNet] getITerms] {
+    if {[$iterm isInputSignal]} { incr leaves }
+  }
+  if {$leaves <= 8} { lappend gate_roots [$root getName] }
+}
+puts "clock: [llength $gate_roots] root buffers behind clock gates taken out"
+if {[llength $gate_roots] > 0} {
+  # by object, since the names hold brackets that get_cells reads as patterns
+  set root_insts {}
+  foreach name $gate_roots {
+    lappend root_insts [sta::find_instance $name]
+  }
+  rsz::remove_buffers_cmd $root_insts
+}
+
 # Delay axi_clk by a chain of tree buffers at its pin until its mean latency
 # meets that of core_clk, because the paths between the two are timed as
 # synchronous. Tree buffers track the core tree across corners.
