@@ -49,17 +49,17 @@ switch $::env(CROSSING_PARASITICS) {
       error "crossing: $::env(CROSSING_DB) has no detailed routes to extract"
     }
 
-    # Extract with the kit's rules of this corner's interconnect spread.
-    set spread [dict get {slow max typ nom fast min} $corner]
+    # Extract with the kit's OpenRCX pattern rules, as the flow does; its
+    # .magic.rules files give 3.4 times the wire capacitance (run 09).
     set spef [file rootname $::env(CROSSING_OUT)].spef
     define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/ihp-sg13g2.$spread.magic.rules
+    extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
     file delete -force $spef
     write_spef $spef
     if {![file exists $spef]} {
       error "crossing: extraction wrote no parasitics"
     }
-    puts "crossing: extracted $spef with the $spread rules"
+    puts "crossing: extracted $spef with the kit's pattern rules"
     read_spef $spef
   }
   placement {

@@ -4,15 +4,20 @@ source $::env(FLOW_LIB)/common.tcl
 set ::clock_tree_built 1
 load_stage $build/$::env(EXTRACT_STAGE).odb
 
-# Extract each corner with the kit's rules for it. The slow corner takes the
-# maximum and the fast corner the minimum interconnect. Nothing is written
-# back, because extraction drops the router's patches from the database.
+# Extract each corner with the kit's OpenRCX pattern rules, whose wire
+# capacitance is close to the kit's per-layer fit behind the flow's
+# estimates (about 0.16 against 0.17 fF/um). The kit's .magic.rules files
+# gave 3.4 times as much on the routed database of run 09 (3588 pF against
+# 1056 pF over 49,256 nets) and a setup WNS of -18.9 ns after +0.111 ns at
+# global routing, so they are not used. The kit has one pattern file, so
+# every corner gets the same wires and the corners differ in their cells.
+# Nothing is written back, because extraction drops the router's patches
+# from the database.
 foreach corner $::env(EXTRACT_CORNERS) {
-  set spread [dict get {slow max typ nom fast min} $corner]
   define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/ihp-sg13g2.$spread.magic.rules
+  extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   write_spef $::env(EXTRACT_OUT)_$corner.spef
-  puts "extract: wrote $::env(EXTRACT_OUT)_$corner.spef with the $spread rules"
+  puts "extract: wrote $::env(EXTRACT_OUT)_$corner.spef with the kit's pattern rules"
 }
 
 # timing on the extracted parasitics
