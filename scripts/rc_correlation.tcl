@@ -50,6 +50,34 @@ if {[grt::have_routes]} {
   puts "rc: wrote $lengths_file"
 }
 
+# detailed-route length of every net that has wires, from the router's own
+# report, because dbWire getLength returns an unwrapped uint64_t pointer in
+# Tcl rather than a number
+set routed_lengths [dict create]
+set has_wires 0
+foreach net [$top getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set has_wires 1
+    break
+  }
+}
+if {$has_wires} {
+  set routed_file [file rootname $::env(RC_OUT)].routed
+  file delete -force $routed_file
+  report_wire_length -net * -detailed_route -file $routed_file
+  set f [open $routed_file]
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^drt:\s+(\S+)\s+([-0-9.eE+]+)\s} $line -> name length]} {
+      dict set routed_lengths $name $length
+    }
+  }
+  close $f
+  puts "rc: read [dict size $routed_lengths] detailed-route lengths from $routed_file"
+  if {[dict size $routed_lengths] == 0} {
+    error "rc: no detailed-route length read from $routed_file"
+  }
+}
+
 # wire delay from the driver to each load, the worse of rise and fall
 set out [open $::env(RC_OUT) w]
 puts $out "net\tload\tdelay_ps\trouted_um"
@@ -82,7 +110,10 @@ foreach net [$top getNets] {
   }
   set routed 0.0
   if {[$net getWire] ne "NULL"} {
-    set routed [expr {[[$net getWire] getLength] / double($dbu)}]
+    if {![dict exists $routed_lengths [$net getName]]} {
+      error "rc: no detailed-route length for [$net getName]"
+    }
+    set routed [dict get $routed_lengths [$net getName]]
   }
   foreach load $loads {
     if {$load eq ""} {
