@@ -337,6 +337,12 @@ gated clock nets on TopMetal1 in the densest area of the die, where every
 TopVia1 stack must land between the straps, and detailed routing stalled
 there. The clock trees use the default wire spacing for the same reason.
 
+A clock gate with no more than eight loads below it drives them itself,
+without the root buffer that the tree builder puts behind each gate. The
+gates sit at the centres of their registers, and the condition-mask bytes
+spread over more than 300 um, so their gates meet in the middle of the core,
+where the 370 roots took a large share of the area (run 09).
+
 The static drop must stay within 3% of the supply on each rail, counted from
 the chip's pads to the cells. The drops of the two grids add, so on each rail
 the chip grid, from the pads to the feed points on the block, may drop 2%
