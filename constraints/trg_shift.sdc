@@ -57,12 +57,14 @@ set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bresp* s_axi_bvalid
   s_axi_rresp* s_axi_rvalid}]
 set trace_inputs [get_ports {cap_in_data* cap_in_valid}]
 set trace_outputs [get_ports {cap_out_data* cap_out_valid}]
-set_input_delay 0.0 -clock core_clk $core_inputs
-set_output_delay 0.0 -clock core_clk $core_outputs
-set_input_delay 0.0 -clock axi_clk $axi_inputs
-set_output_delay 0.0 -clock axi_clk $axi_outputs
-set_input_delay 0.0 -clock trace_clk $trace_inputs
-set_output_delay 0.0 -clock trace_clk $trace_outputs
+# They arrive at the clock's mean arrival, as in func, so that hold at
+# their registers is not judged against the whole insertion delay.
+set_input_delay {*}$core_outside 0.0 $core_inputs
+set_output_delay {*}$core_outside 0.0 $core_outputs
+set_input_delay {*}$axi_outside 0.0 $axi_inputs
+set_output_delay {*}$axi_outside 0.0 $axi_outputs
+set_input_delay {*}$trace_outside 0.0 $trace_inputs
+set_output_delay {*}$trace_outside 0.0 $trace_outputs
 # The functional ports carry no data while scan_en is 1, so bound them by
 # one shift period instead of a port budget.
 set_max_delay 50.0 -from [concat $core_inputs $axi_inputs $trace_inputs]
