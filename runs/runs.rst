@@ -118,8 +118,20 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 50,024
      - 871,748
      - 49.8%
+   * - 09
+     - b7afaa5
+     - 6
+     - route stage, no router or antenna violation; ECO reroute unfinished; sign-off run on the routed database
+     - +0.111 (global routing), -1.962 (sign-off, routed)
+     - 0.0 (global routing), -166.1 (sign-off, routed)
+     - -0.541 (global routing), -0.111 func and -2.397 shift (sign-off, routed)
+     - 0
+     - 0 (router)
+     - 49,681
+     - 855,582
+     - 49.3%
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,
-``08_first_full_pass.rst``.
+``08_first_full_pass.rst``, ``09_gate_roots.rst``.

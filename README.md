@@ -11,43 +11,55 @@ encoder, ten cycles after the last byte of the matched field. A 128-bit
 capture bus passes through on its own clock. The host loads profiles, levels
 and frames over an AXI4-Lite slave.
 
-![placed layout](runs/trg_placed.png)
+![routed layout](runs/trg_routed.png)
 
 The block is **not signed off**. The RTL is frozen at commit b7afaa5 (C = 6),
-as the specification's RTL freeze section says. The picture is the placed
-database of run 03: SRAM rows along the north edge, receive pins on the
-south edge and the capture pipeline in strips at the west and east edges.
+as the specification's RTL freeze section says. The picture is the routed
+database of run 09 before its ECO stage: SRAM rows along the north edge,
+receive pins on the south edge, the capture pipeline in strips at the west
+and east edges, and the Metal5 wiring (red) over the middle of the core,
+where the register file's read logic and clock gates sit. `runs/trg_placed.png`
+is the placed database of run 03.
 
 ## Targets
 
-Figures name the run that made them (see `runs/runs.rst`). Run 08 is the
-first full pass of the frozen RTL. It went through placement, the clock
-tree, global routing and detailed routing (no router violation after ten
-iterations). The antenna round then needed a second detailed routing, which
-was still running at 89 violations when this was written, so the ECO stage,
-GDS, views and the sign-off run have not run and the sign-off rows are open. Open items are listed in
+Figures name the run that made them (see `runs/runs.rst`). Run 09 is
+`make signoff` from a clean checkout. It went through placement, the clock
+tree, global routing and detailed routing with no router and no antenna
+violation, and its ECO stage was still rerouting (466 violations after
+eight iterations) when the run was stopped, so the ECO stage, the
+final database, its GDS and views, and `make signoff`'s own sign-off run
+were not reached. The sign-off command was then run in full, with every
+group, on run 09's routed database before the ECO stage (its GDS streamed
+from that database), and the project's own checks on the same database;
+those figures are marked "routed" below. Open items are listed in
 `signoff/pending`.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS +0.263 ns after global routing | run 08 | open until sign-off |
-| Setup WNS after placement | at least +0.60 ns | +0.604 ns | run 08 | met |
-| Setup WNS after clock tree | at least +0.35 ns | +0.632 ns | run 08 | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.263 ns, no overflow | run 08 | met |
-| Setup WNS at sign-off | at least 0 | not run | | open |
-| Hold at the fast corner | no violation | -0.205 ns after global routing at one scan shift pin, left to the ECO stage | run 08 | open |
-| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 45,275 placed at C = 6, 50,024 after global routing | run 08 | C = 6; the estimate is not reached |
-| SRAM macros | 8 | 8 | run 08 | met |
-| Utilization at 1.6:1 | 50% on the final database | 49.8% after global routing, aspect 1.600 | run 08 | open until the final database |
+| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS -1.962 ns (routed), 227 of 13,857 endpoints | run 09, sign-off on the routed database | not met |
+| Setup WNS after placement | at least +0.60 ns | +0.604 ns | run 09 | met |
+| Setup WNS after clock tree | at least +0.35 ns | +0.610 ns | run 09 | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.111 ns, no overflow | run 09 | not met |
+| Setup WNS at sign-off | at least 0 | -1.962 ns (routed, before the ECO stage, whose repair estimated +0.030 ns) | run 09 | not met |
+| Hold, `func` | no violation | -0.111 ns at one scan shift pin (routed; the ECO stage's repair estimated +0.080 ns) | run 09 | not met |
+| Hold, `shift` | no violation | -2.397 ns at the slow corner on 267 functional-input endpoints (routed), from an input delay of 0 against the propagated clock in the shift constraints; with the inputs at the mean clock arrival (0589909), -0.111 ns at the one scan shift pin that `func` also misses | run 09 (routed) | not met |
+| Clock slew | 150 ps at the typical corner (sign-off) | 1,258 ps at `cond_mask[447]`, 221 of 6,391 clock pins over | run 09 (routed) | not met |
+| Slew and capacitance | Liberty's limits | 75 slew and 130 capacitance misses at the slow corner (routed), worst on condition-mask nets | run 09 (routed) | not met |
+| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 45,275 placed at C = 6, 49,681 after global routing | run 09 | C = 6; the estimate is not reached |
+| SRAM macros | 8 | 8 | run 09 | met |
+| Utilization at 1.6:1 | 50% on the final database | 49.3% and aspect 1.600 on the routed database | run 09 (routed) | open until the final database |
 | Receive throughput | 8 symbols per cycle | 8.0 | bench `workload` | met |
 | Full-slot reply | 262 cycles | 262 | bench `workload` | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10 cycles, spread 0 | bench `workload` | met |
-| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement | run 08, `scripts/check_floorplan.py` | met at placement |
-| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass on the netlist after global routing of run 06 | run 06, `scripts/scan_shift.py` | open on the final netlist |
-| Static IR drop | 3% per rail, 1% of it for the block | not run | | open |
-| RC correlation | 10% on 90% of nets over 100 um | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
-| Bench, coverage, mutants | pass, coverage at least 90% | pass: 11 runs, lines 98.9%, branches 98.4%, 29 of 30 and 19 of 20 mutants | signoff `--only lock,design,bench,coverage,mutants` | met |
+| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement; on the routed database all but port registers (103 um for `s_axi_wvalid`, 3 AXI inputs not traced to a register) | run 09, `scripts/check_floorplan.py` | not met on the routed database |
+| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 09 (routed netlist), `scripts/scan_shift.py` | met on the routed netlist |
+| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.14%, VSS 0.24%, from 308 TopMetal2 feed points each | run 09 (routed) | met on the routed database |
+| Current density | the kit's DC limits on every supply segment | worst 7.8% of a via's limit | run 09 (routed), `scripts/current_density.py` | met on the routed database |
+| RC correlation | 10% on 90% of nets over 100 um | 15.1% of 13,893 nets within 10%, median -18.5% | run 09 (routed), `scripts/rc_correlation.py` | not met |
+| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.055 ns (fast, `axi_clk` to `core_clk`) | run 09 (routed), `scripts/crossing_hold.py` | met on the routed database |
+| DRC, LVS, antennas | clean | LVS and antennas pass, DRC: see `runs/09_gate_roots.rst` | run 09 (routed) | see the record |
+| Bench, coverage, mutants | pass, coverage at least 90% | pass: bench, coverage; mutants see the record | sign-off on the routed database | see the record |
 
 ## Layout of the repository
 
@@ -98,14 +110,22 @@ record (`make stage_wns`), RC correlation at global routing
 (`make current_density`), utilization and aspect ratio of the final
 database (`make final_floorplan`) and hold at every endpoint between
 `core_clk` and `axi_clk` (`make crossing_hold`). `tests/run_bench.sh [RUN]`
-runs the bench alone. A whole `make signoff` takes several hours, about one
-of them in detailed routing (run 08).
+runs the bench alone. A whole `make signoff` takes several hours: in run 09
+the stages through global routing took about 35 minutes, the route stage
+71 (60 of them in the first detailed routing), and the ECO stage's reroute
+more than 100 without converging.
 
-Of these, the stages through the first detailed routing have completed a
-run (run 08). The antenna round of the route stage, the ECO stage, GDS,
-views and the sign-off run had not completed when this was written, and
-none of their results is claimed here. The outline is frozen at
-2201.28 x 1375.92 um of core (die 2208.96 x 1383.48 um) from run 08's
-global-routing database, because its final database does not exist yet. The scan shift
-simulation passed on the netlist after global routing (run 06), and the
-four-state check on the placed and synthesized netlists of run 03.
+Of these, the stages through the route stage have completed a run from a
+clean checkout (run 09). The ECO stage, GDS, views and `make signoff`'s own
+sign-off run have not completed, and none of their results is claimed
+here. The sign-off command, the scan shift simulation, the four-state
+check, the floorplan check, the crossing hold check, current density and
+RC correlation ran on run 09's routed database before the ECO stage
+(`runs/09_gate_roots.rst`). The outline is frozen at 2201.28 x 1375.92 um
+of core (die 2208.96 x 1383.48 um, 3,056,052 um2), taken from run 08's
+global-routing database at 49.8%; run 09's routed database is at 49.3%.
+
+The flow's extraction uses the kit's OpenRCX pattern rules at every
+corner, where sign-off takes 1.12 and 0.88 times their capacitance for its
+slow and fast corners, so the ECO stage's own figures are a little
+optimistic at the slow corner until it reads sign-off's parasitics.
