@@ -235,6 +235,15 @@ only in ``files.odb`` and ``files.gds``. Its lines, with the notes left out:
    PASS  lvs          10 of 10 items passed
    PASS  rtl          6 of 6 items passed
 
+When this was written the run had not ended: its drc check had finished
+the kit's main rule tables (front end, back end, wells) and three of six
+tiles of the extra rules, all without a marker in their reports
+(``front.lyrdb``, ``back.lyrdb``, ``wells.lyrdb``, ``extra1``, ``extra2``
+and ``extra5.lyrdb``), and the other three tiles were still running, so
+drc, goals, levels, faults and record had no verdict. The record check
+cannot pass yet in any case, because ``runs/signoff.csv`` has not been
+written (``signoff run --record`` on a final database).
+
 Its notes include that sign-off extracts with ``IHP_rcx_patterns.rules``
 and takes 1.12 and 0.88 times its capacitance for the maximum and minimum
 corners, while the flow's extraction uses the nominal figure at every
@@ -251,6 +260,34 @@ that each flop behind them was judged against its whole insertion delay
 ``scan_en`` is 1. The clock slew miss comes from the condition-mask byte
 groups, whose registers lie more than 300 um apart, and from the antenna
 diodes on their leaf nets.
+
+The worst setup path at sign-off (``func``, slow corner; clock-tree
+stages left out, capacitance in fF):
+
+.. code-block:: text
+
+   Startpoint: u_register_file.register_addr[10]$_DFFE_PN0P_
+   Endpoint: u_register_file.gen_condition[15].gen_mask_word[2].gen_mask_byte[0].u_gate.u_gate
+   Fanout       Cap      Slew     Delay      Time   Description
+        6   26.2301    0.1828    0.4425    3.6809 ^ u_register_file.register_addr[10]$_DFFE_PN0P_/Q (sg13g2_sdfrbpq_1)
+        ...
+        3  192.7714    1.2167    0.9674    5.6583 ^ place14803/X (sg13g2_buf_1)
+        1    4.3334    0.3061    0.4104    6.0687 v _47275_/Y (sg13g2_nand4_1)
+        4  232.5382    1.2041    1.0085    7.0772 v place14293/X (sg13g2_buf_1)
+        5   18.5139    0.4965    0.7532    7.8304 ^ _74066_/Y (sg13g2_nor2_1)
+        5  253.4904    1.2995    1.2979    9.1283 v _74068_/Y (sg13g2_inv_1)
+        3   18.8490    0.1347    0.5018    9.6301 v place13862/X (sg13g2_buf_1)
+        1  233.7856    2.9682    2.2620   11.8921 ^ _76079_/Y (sg13g2_nor2_1)
+                       2.9736    0.1117   12.0038 ^ ...gen_mask_byte[0].u_gate.u_gate/GATE (sg13g2_slgcp_1)
+                                          12.0038   data arrival time
+                       0.0770    0.0040   10.9676 ^ ...gen_mask_byte[0].u_gate.u_gate/CLK (sg13g2_slgcp_1)
+                                -0.2560   10.7116   clock uncertainty
+                                -0.6695   10.0422   library setup time
+                                          -1.9617   slack (VIOLATED)
+
+Five single-strength cells on the enable decode each drive 190 to 250 fF
+of routed wire, and their slews add up; the ECO stage's repair resized 103
+cells on such paths.
 
 The project's own checks on the same database:
 

@@ -58,8 +58,8 @@ those figures are marked "routed" below. Open items are listed in
 | Current density | the kit's DC limits on every supply segment | worst 7.8% of a via's limit | run 09 (routed), `scripts/current_density.py` | met on the routed database |
 | RC correlation | 10% on 90% of nets over 100 um | 15.1% of 13,893 nets within 10%, median -18.5% | run 09 (routed), `scripts/rc_correlation.py` | not met |
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.055 ns (fast, `axi_clk` to `core_clk`) | run 09 (routed), `scripts/crossing_hold.py` | met on the routed database |
-| DRC, LVS, antennas | clean | LVS and antennas pass, DRC: see `runs/09_gate_roots.rst` | run 09 (routed) | see the record |
-| Bench, coverage, mutants | pass, coverage at least 90% | pass: bench, coverage; mutants see the record | sign-off on the routed database | see the record |
+| DRC, LVS, antennas | clean | LVS and antennas pass; DRC: no marker in the main rule tables and three of six tiles of the extra rules, the other three not finished when this was written | run 09 (routed) | open |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass | run 09, sign-off on the routed database | met |
 
 ## Layout of the repository
 
