@@ -183,6 +183,9 @@ again spent each iteration on one worker in the register file's area, at
    5th optimization    516               7:46
    6th optimization    477               8:32
    7th optimization    466               6:10
+   8th optimization    408              15:58
+   9th optimization    393              30:42
+   10th optimization   145
 
 The ECO stage, the GDS and views of the final database, and ``make
 signoff``'s own sign-off run were therefore not reached in this run.

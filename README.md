@@ -26,8 +26,8 @@ is the placed database of run 03.
 Figures name the run that made them (see `runs/runs.rst`). Run 09 is
 `make signoff` from a clean checkout. It went through placement, the clock
 tree, global routing and detailed routing with no router and no antenna
-violation, and its ECO stage was still rerouting (466 violations after
-eight iterations) when the run was stopped, so the ECO stage, the
+violation, and its ECO stage was still rerouting (145 violations after
+eleven iterations) when the run was stopped, so the ECO stage, the
 final database, its GDS and views, and `make signoff`'s own sign-off run
 were not reached. The sign-off command was then run in full, with every
 group, on run 09's routed database before the ECO stage (its GDS streamed
