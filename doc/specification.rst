@@ -92,7 +92,11 @@ profile and condition nets. The register file holds 3,272 configuration
 flops, one for each bit of the register map, against the 3,200 cells that
 the plan gave the whole host interface. Its flops are clocked through one
 ``clock_gate`` for each written byte, which removes the enable multiplexer of
-every bit, and its read data is registered for each address region. Because
+every bit, and its read data is registered for each address region. The
+register selects and byte writes are decoded from the request address and
+registered together with the staged request, so the enable of every gate is
+one AND of two flops. A write still takes effect in the same cycle as when
+the decode followed the staged address. Because
 no C in the range brings the count near 32,000, C is set to 6, the lowest
 value, and the count at that setting is recorded in the runs table.
 

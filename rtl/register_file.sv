@@ -115,7 +115,8 @@ module register_file
   logic                                     request_low_seen;
   logic                                     staged_write;
   logic [15:2]                              staged_addr;
-  logic [11:2]                              register_addr;
+  logic [11:2]                              decode_addr;
+  logic [3:0]                               register_write_q;
   logic                                     request_start;
   logic [31:0]                              staged_wdata;
   logic [3:0]                               staged_wstrb;
@@ -177,6 +178,32 @@ module register_file
   // sequencer control clock
   logic                                     seq_ctrl_clk;
 
+  // selects of the request address
+  logic                                     id_select_next;
+  logic                                     config_select_next;
+  logic                                     seq_ctrl_select_next;
+  logic                                     seq_status_select_next;
+  logic                                     trigger_count_select_next;
+  logic                                     lane_clear_select_next;
+  logic                                     reply_status_select_next;
+  logic [NUM_COMPARATORS-1:0]               profile_value_select_next;
+  logic [NUM_COMPARATORS-1:0]               profile_mask_select_next;
+  logic [NUM_COMPARATORS-1:0]               profile_ctrl_select_next;
+  logic [NUM_COUNTERS-1:0]                  counter_ctrl_select_next;
+  logic [NUM_COUNTERS-1:0]                  counter_limit_select_next;
+  logic [NUM_COUNTERS-1:0]                  counter_value_select_next;
+  logic [NUM_TIMERS-1:0]                    timer_ctrl_select_next;
+  logic [NUM_TIMERS-1:0]                    timer_limit_select_next;
+  logic [NUM_TIMERS-1:0]                    timer_value_select_next;
+  logic [NUM_CONDITIONS*USED_MASK_WORDS-1:0] cond_mask_select_next;
+  logic [NUM_CONDITIONS-1:0]                cond_ctrl_select_next;
+  logic [NUM_LEVELS-1:0]                    level_reply_select_next;
+  logic [NUM_SLOT_WORDS-1:0]                slot_length_select_next;
+  logic [NUM_LANES-1:0]                     lane_symbols_select_next;
+  logic [NUM_LANES-1:0]                     lane_good_select_next;
+  logic [NUM_LANES-1:0]                     lane_bad_select_next;
+  logic [NUM_LANES-1:0]                     lane_errors_select_next;
+
   // register selects
   logic                                     id_select;
   logic                                     config_select;
@@ -215,80 +242,80 @@ module register_file
   // the AXI side has dropped changes nothing.
   assign access_active = state == ACCESS && axi_rst_n_sync;
 
-  assign write_byte = {4{access_active && staged_write && register_space}} & staged_wstrb;
+  assign write_byte = {4{access_active}} & register_write_q;
   assign bank_done = |(bank_ack & bank_req);
 
   // decode register regions
-  assign misc_region = register_addr[11:6] == 6'(ID_ADDRESS >> 6);
-  assign profile_region = register_addr[11:8] == 4'(PROFILE_BASE >> 8);
-  assign counter_region = register_addr[11:6] == 6'(COUNTER_BASE >> 6);
-  assign timer_region = register_addr[11:5] == 7'(TIMER_BASE >> 5);
-  assign condition_region = register_addr[11:9] == 3'(CONDITION_BASE >> 9);
-  assign slot_region = register_addr[11:8] == 4'(SLOT_LENGTH_BASE >> 8);
-  assign lane_region = register_addr[11:7] == 5'(LANE_STATUS_BASE >> 7);
+  assign misc_region = decode_addr[11:6] == 6'(ID_ADDRESS >> 6);
+  assign profile_region = decode_addr[11:8] == 4'(PROFILE_BASE >> 8);
+  assign counter_region = decode_addr[11:6] == 6'(COUNTER_BASE >> 6);
+  assign timer_region = decode_addr[11:5] == 7'(TIMER_BASE >> 5);
+  assign condition_region = decode_addr[11:9] == 3'(CONDITION_BASE >> 9);
+  assign slot_region = decode_addr[11:8] == 4'(SLOT_LENGTH_BASE >> 8);
+  assign lane_region = decode_addr[11:7] == 5'(LANE_STATUS_BASE >> 7);
 
   // index and word fields of the address
-  assign misc_word = register_addr[5:2];
-  assign entry_word = register_addr[3:2];
-  assign profile_index = register_addr[7:4];
-  assign counter_index = register_addr[5:4];
-  assign timer_index = register_addr[4];
-  assign condition_index = register_addr[8:5];
-  assign condition_word = register_addr[4:2];
-  assign level_index = register_addr[8:6];
-  assign level_word = register_addr[5:2];
-  assign slot_index = register_addr[7:2];
-  assign lane_index = register_addr[6:4];
+  assign misc_word = decode_addr[5:2];
+  assign entry_word = decode_addr[3:2];
+  assign profile_index = decode_addr[7:4];
+  assign counter_index = decode_addr[5:4];
+  assign timer_index = decode_addr[4];
+  assign condition_index = decode_addr[8:5];
+  assign condition_word = decode_addr[4:2];
+  assign level_index = decode_addr[8:6];
+  assign level_word = decode_addr[5:2];
+  assign slot_index = decode_addr[7:2];
+  assign lane_index = decode_addr[6:4];
 
   // select registers by region, index and word
   always_comb begin
-    id_select = misc_region && misc_word == 4'(word_of(ID_ADDRESS));
-    config_select = misc_region && misc_word == 4'(word_of(CONFIG_ADDRESS));
-    seq_ctrl_select = misc_region && misc_word == 4'(word_of(SEQ_CTRL_ADDRESS));
-    seq_status_select = misc_region && misc_word == 4'(word_of(SEQ_STATUS_ADDRESS));
-    trigger_count_select = misc_region && misc_word == 4'(word_of(TRIGGER_COUNT_ADDRESS));
-    lane_clear_select = misc_region && misc_word == 4'(word_of(LANE_CLEAR_ADDRESS));
-    reply_status_select = misc_region && misc_word == 4'(word_of(REPLY_STATUS_ADDRESS));
+    id_select_next = misc_region && misc_word == 4'(word_of(ID_ADDRESS));
+    config_select_next = misc_region && misc_word == 4'(word_of(CONFIG_ADDRESS));
+    seq_ctrl_select_next = misc_region && misc_word == 4'(word_of(SEQ_CTRL_ADDRESS));
+    seq_status_select_next = misc_region && misc_word == 4'(word_of(SEQ_STATUS_ADDRESS));
+    trigger_count_select_next = misc_region && misc_word == 4'(word_of(TRIGGER_COUNT_ADDRESS));
+    lane_clear_select_next = misc_region && misc_word == 4'(word_of(LANE_CLEAR_ADDRESS));
+    reply_status_select_next = misc_region && misc_word == 4'(word_of(REPLY_STATUS_ADDRESS));
 
     for (int i = 0; i < NUM_COMPARATORS; i++) begin
-      profile_value_select[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd0;
-      profile_mask_select[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd1;
-      profile_ctrl_select[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd2;
+      profile_value_select_next[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd0;
+      profile_mask_select_next[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd1;
+      profile_ctrl_select_next[i] = profile_region && profile_index == 4'(i) && entry_word == 2'd2;
     end
 
     for (int k = 0; k < NUM_COUNTERS; k++) begin
-      counter_ctrl_select[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd0;
-      counter_limit_select[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd1;
-      counter_value_select[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd2;
+      counter_ctrl_select_next[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd0;
+      counter_limit_select_next[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd1;
+      counter_value_select_next[k] = counter_region && counter_index == 2'(k) && entry_word == 2'd2;
     end
 
     for (int k = 0; k < NUM_TIMERS; k++) begin
-      timer_ctrl_select[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd0;
-      timer_limit_select[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd1;
-      timer_value_select[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd2;
+      timer_ctrl_select_next[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd0;
+      timer_limit_select_next[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd1;
+      timer_value_select_next[k] = timer_region && timer_index == 1'(k) && entry_word == 2'd2;
     end
 
     // condition A of level l is 2l, condition B is 2l+1
     for (int n = 0; n < NUM_CONDITIONS; n++) begin
       for (int w = 0; w < USED_MASK_WORDS; w++) begin
-        cond_mask_select[USED_MASK_WORDS*n+w] = condition_region && condition_index == 4'(n) && condition_word == 3'(w);
+        cond_mask_select_next[USED_MASK_WORDS*n+w] = condition_region && condition_index == 4'(n) && condition_word == 3'(w);
       end
-      cond_ctrl_select[n] = condition_region && condition_index == 4'(n) && condition_word == 3'd5;
+      cond_ctrl_select_next[n] = condition_region && condition_index == 4'(n) && condition_word == 3'd5;
     end
 
     for (int l = 0; l < NUM_LEVELS; l++) begin
-      level_reply_select[l] = condition_region && level_index == 3'(l) && level_word == 4'hE;
+      level_reply_select_next[l] = condition_region && level_index == 3'(l) && level_word == 4'hE;
     end
 
     for (int n = 0; n < NUM_SLOT_WORDS; n++) begin
-      slot_length_select[n] = slot_region && slot_index == 6'(n);
+      slot_length_select_next[n] = slot_region && slot_index == 6'(n);
     end
 
     for (int k = 0; k < NUM_LANES; k++) begin
-      lane_symbols_select[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd0;
-      lane_good_select[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd1;
-      lane_bad_select[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd2;
-      lane_errors_select[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd3;
+      lane_symbols_select_next[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd0;
+      lane_good_select_next[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd1;
+      lane_bad_select_next[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd2;
+      lane_errors_select_next[k] = lane_region && lane_index == 3'(k) && entry_word == 2'd3;
     end
   end
 
@@ -436,13 +463,65 @@ module register_file
     end
   end
 
-  // Stage a second copy of the word address for the register decode, because
-  // the first copy also drives the bank address to the reply lanes.
+  // Decode the request address ahead of its staging, and register the
+  // selects and byte writes with the request, so that the enables of the
+  // register clock gates across the core start at a flop. The decode behind
+  // a staged address put 6 to 8 ns of logic in front of those enables.
+  assign decode_addr = req_addr[11:2];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      register_addr <= '0;
+      register_write_q <= '0;
+      id_select <= '0;
+      config_select <= '0;
+      seq_ctrl_select <= '0;
+      seq_status_select <= '0;
+      trigger_count_select <= '0;
+      lane_clear_select <= '0;
+      reply_status_select <= '0;
+      profile_value_select <= '0;
+      profile_mask_select <= '0;
+      profile_ctrl_select <= '0;
+      counter_ctrl_select <= '0;
+      counter_limit_select <= '0;
+      counter_value_select <= '0;
+      timer_ctrl_select <= '0;
+      timer_limit_select <= '0;
+      timer_value_select <= '0;
+      cond_mask_select <= '0;
+      cond_ctrl_select <= '0;
+      level_reply_select <= '0;
+      slot_length_select <= '0;
+      lane_symbols_select <= '0;
+      lane_good_select <= '0;
+      lane_bad_select <= '0;
+      lane_errors_select <= '0;
     end else if (request_start) begin
-      register_addr <= req_addr[11:2];
+      register_write_q <= {4{req_write && req_addr[15:12] == 4'h0}} & req_wstrb;
+      id_select <= id_select_next;
+      config_select <= config_select_next;
+      seq_ctrl_select <= seq_ctrl_select_next;
+      seq_status_select <= seq_status_select_next;
+      trigger_count_select <= trigger_count_select_next;
+      lane_clear_select <= lane_clear_select_next;
+      reply_status_select <= reply_status_select_next;
+      profile_value_select <= profile_value_select_next;
+      profile_mask_select <= profile_mask_select_next;
+      profile_ctrl_select <= profile_ctrl_select_next;
+      counter_ctrl_select <= counter_ctrl_select_next;
+      counter_limit_select <= counter_limit_select_next;
+      counter_value_select <= counter_value_select_next;
+      timer_ctrl_select <= timer_ctrl_select_next;
+      timer_limit_select <= timer_limit_select_next;
+      timer_value_select <= timer_value_select_next;
+      cond_mask_select <= cond_mask_select_next;
+      cond_ctrl_select <= cond_ctrl_select_next;
+      level_reply_select <= level_reply_select_next;
+      slot_length_select <= slot_length_select_next;
+      lane_symbols_select <= lane_symbols_select_next;
+      lane_good_select <= lane_good_select_next;
+      lane_bad_select <= lane_bad_select_next;
+      lane_errors_select <= lane_errors_select_next;
     end
   end
 

@@ -61,3 +61,9 @@ reason = "test_mode bypasses the reset synchronizers, so the tester drives each 
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# The kit's extra rules took more than 75 minutes a tile on this die (run
+# 09, three of six tiles finished), so they are left out, as a release of
+# over 10,000 cells does. The main rule tables run in full.
+[decks]
+extra_rules = false

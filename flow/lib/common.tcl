@@ -33,18 +33,32 @@ proc read_libraries {} {
   }
 }
 
+# Scale the wire capacitance of the estimates at each corner. Sign-off
+# extracts with the kit's pattern rules and scales them by 1.12 at the slow
+# corner and 0.88 at the fast one. On the routed database of run 09 the
+# nominal extraction also gave nets over 50 fF at global routing a median
+# of 1.23 times their estimated wire capacitance (588 sampled nets), while
+# shorter nets came out lower. The long nets set the critical paths, so the
+# slow corner gets 1.12 x 1.25, and the fast corner keeps sign-off's 0.88
+# so that hold repair does not count on wire delay.
+set flow(wire_cap_scale,slow) 1.40
+set flow(wire_cap_scale,fast) 0.88
+
 # Set the per-layer RC of the kit and the estimate for unrouted wires.
 proc set_parasitics {} {
-  global tech
-  foreach layer $tech(layers) {
-    lassign $tech(rc,$layer) resistance capacitance
-    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  global tech flow
+  foreach corner {slow fast} {
+    foreach layer $tech(layers) {
+      lassign $tech(rc,$layer) resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$capacitance * $flow(wire_cap_scale,$corner)}]
+    }
+    foreach key [array names tech via_r,*] {
+      set_layer_rc -corner $corner -via [lindex [split $key ,] 1] -resistance $tech($key)
+    }
+    set_wire_rc -corner $corner -signal -layers {Metal2 Metal3 Metal4}
+    set_wire_rc -corner $corner -clock -layers {Metal4 Metal5}
   }
-  foreach key [array names tech via_r,*] {
-    set_layer_rc -via [lindex [split $key ,] 1] -resistance $tech($key)
-  }
-  set_wire_rc -signal -layers {Metal2 Metal3 Metal4}
-  set_wire_rc -clock -layers {Metal4 Metal5}
 }
 
 # Keep the resizer off the cells that the technology excludes.

@@ -121,8 +121,11 @@ foreach name [dict keys $touched] {
 }
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
+# Bound the reroute, because in run 09 it spent up to 31 minutes an
+# iteration on one worker in the register file's area without converging.
+# Violations that remain stand in the sign-off's drc check.
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
   puts "route: [drt::detailed_route_num_drvs] router violations after the ECO"
   set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
   puts "eco: $antennas antenna violations"
