@@ -4,8 +4,15 @@ source $::env(FLOW_LIB)/scan.tcl
 
 load_stage $build/2_floorplan.odb
 
-# timing-driven global placement
+# Place with nominal wire capacitance at the slow corner, because with the
+# slow-corner scaling the timing-driven placement diverged in the east
+# capture strip (GPL-0305, run 11). Repair after placement uses the scaling.
+set slow_scale $flow(wire_cap_scale,slow)
+set flow(wire_cap_scale,slow) 1.0
+set_parasitics
 global_placement -timing_driven -density $block(place_density)
+set flow(wire_cap_scale,slow) $slow_scale
+set_parasitics
 
 # Release the registers that the floorplan held at their pins.
 set released 0

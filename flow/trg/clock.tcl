@@ -3,6 +3,25 @@
 # setup margin of the repair after the tree
 set block(tree_setup_margin) 0.6
 
+# Move each clock gate with a single register next to it, because the tree
+# builder skips a net with one sink (CTS-0041), and in run 09 such gates
+# drove their register from up to 776 um away. The enable of a gate comes
+# from two flops and has the cycle to travel. The legalization after the
+# tree puts the gates into rows.
+set moved_gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $tech(clock_gates)} continue
+  set sinks {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks [$iterm getInst] }
+  }
+  if {[llength $sinks] != 1} continue
+  lassign [[lindex $sinks 0] getLocation] x y
+  $inst setLocation [expr {$x + [[[lindex $sinks 0] getMaster] getWidth]}] $y
+  incr moved_gates
+}
+puts "clock: $moved_gates clock gates with one register moved next to it"
+
 # Keep leaves and clusters to eight sinks, because the kit's fanout limit of
 # 8 binds the tree as well. The tree builder puts the clock gates with the
 # SRAMs on its macro tree, so the limit is given for both kinds of sink. The
@@ -17,15 +36,29 @@ clock_tree_synthesis -root_buf [lindex $tech(cts_root_buffer) 0] -buf_list $tech
   -distance_between_buffers 100 -apply_ndr none -repair_clock_nets
 
 # Take out the root buffer that the tree builder puts behind a clock gate
-# when no more than eight loads hang below it, so that the gate drives them
+# when no more than eight loads hang below it and the gate can drive them
 # itself. A gate sits at the centre of its registers, and most byte groups
 # of the condition masks spread over more than 300 um, so the gates and
 # their roots met in the middle of the core: in the 50 um square at
 # (1250, 450) um, clock gates and tree buffers took 86% of the area after
 # the tree, and the detailed router spent most of its time there. Taking
 # out the 370 roots brought the densest square there from 99% to 93% of
-# cell area (run 09).
+# cell area (run 09), but gates then drove up to 776 um of wire, and
+# sign-off read clock slews up to 1.26 ns against 0.15 ns. The kit's gate
+# reaches 0.15 ns at the typical corner with about 35 fF, so a root goes
+# only where the merged net, its wire read without the flow's slow-corner
+# scaling, stays within 30 fF.
+set gate_load_limit 30e-15
+estimate_parasitics -placement
+set slow_scene [sta::find_scene slow]
+proc wire_load {net scene scale} {
+  return [expr {[[sta::find_net [$net getName]] wire_capacitance $scene max] / $scale}]
+}
+proc pin_load {net scene} {
+  return [[sta::find_net [$net getName]] pin_capacitance $scene max]
+}
 set gate_roots {}
+set kept_roots 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni $tech(clock_gates)} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -41,9 +74,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [[$out getNet] getITerms] {
     if {[$iterm isInputSignal]} { incr leaves }
   }
-  if {$leaves <= 8} { lappend gate_roots [$root getName] }
+  if {$leaves > 8} continue
+  set scale $flow(wire_cap_scale,slow)
+  set merged [expr {[wire_load $net $slow_scene $scale] + [wire_load [$out getNet] $slow_scene $scale]
+                    + [pin_load [$out getNet] $slow_scene]}]
+  if {$merged <= $gate_load_limit} {
+    lappend gate_roots [$root getName]
+  } else {
+    incr kept_roots
+  }
 }
-puts "clock: [llength $gate_roots] root buffers behind clock gates taken out"
+puts "clock: [llength $gate_roots] root buffers behind clock gates taken out, $kept_roots kept for their load"
 if {[llength $gate_roots] > 0} {
   # by object, since the names hold brackets that get_cells reads as patterns
   set root_insts {}
