@@ -463,9 +463,12 @@ check that covers each hazard, and which of them pass is recorded there.
 RTL freeze
 ----------
 
-The RTL is frozen at commit b7afaa5, which set C to 6. The files under
-``rtl/`` and the file list in ``design.json`` have not changed since. The
-freeze was declared after the first full pass through routing, whose
-reports called for no RTL change. From here on an RTL change needs a reason
-from a report, a review or a failing test, and its commit message gives that
+The RTL was frozen at commit b7afaa5, which set C to 6, after the first
+full pass through routing. One change has been made since, at commit
+fa7a3db: the register selects and byte writes are registered with the
+staged request, because the sign-off of run 09's routed database missed
+setup by 1.96 ns on the select decode into the clock-gate enables. The RTL of
+fa7a3db is the frozen RTL, and the files under ``rtl/`` and the file list in
+``design.json`` have not changed since. An RTL change needs a reason from a
+report, a review or a failing test, and its commit message gives that
 reason.
