@@ -109,10 +109,13 @@ route: $(BUILD)/5_route.odb
 
 # parasitics of the routed database at the slow and fast corners
 $(BUILD)/5_route_slow.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
-	EXTRACT_STAGE=5_route EXTRACT_OUT=$(BUILD)/5_route EXTRACT_CORNERS="slow fast" \
-	  $(OPENROAD_RUN) -log $(BUILD)/5_route_extract.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/5_route_extract.err \
-	  || { tail -20 $(BUILD)/5_route_extract.log; cat $(BUILD)/5_route_extract.err; exit 1; }
-	@grep -E '^(extract|timing):' $(BUILD)/5_route_extract.log
+	rm -f $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef
+	for corner in fast slow; do \
+	  EXTRACT_STAGE=5_route EXTRACT_OUT=$(BUILD)/5_route EXTRACT_CORNER=$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/5_route_extract_$$corner.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/5_route_extract_$$corner.err \
+	    || { tail -20 $(BUILD)/5_route_extract_$$corner.log; cat $(BUILD)/5_route_extract_$$corner.err; exit 1; }; \
+	  grep -E '^(extract|timing):' $(BUILD)/5_route_extract_$$corner.log; \
+	done
 
 # The ECO stage repairs what the extracted routed database still misses and
 # writes the final database, netlist, DEF and picture. After a sign-off run,
@@ -146,10 +149,13 @@ CORNERS := slow typ fast
 MODES := func shift
 $(VIEWS)/$(DESIGN)_slow.spef: $(BUILD)/6_final.odb flow/lib/extract.tcl
 	@mkdir -p $(VIEWS)
-	EXTRACT_STAGE=6_final EXTRACT_OUT=$(VIEWS)/$(DESIGN) EXTRACT_CORNERS="$(CORNERS)" \
-	  $(OPENROAD_RUN) -log $(BUILD)/6_final_extract.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/6_final_extract.err \
-	  || { tail -20 $(BUILD)/6_final_extract.log; cat $(BUILD)/6_final_extract.err; exit 1; }
-	@grep -E '^(extract|timing):' $(BUILD)/6_final_extract.log
+	rm -f $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(corner).spef)
+	for corner in fast typ slow; do \
+	  EXTRACT_STAGE=6_final EXTRACT_OUT=$(VIEWS)/$(DESIGN) EXTRACT_CORNER=$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/6_final_extract_$$corner.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/6_final_extract_$$corner.err \
+	    || { tail -20 $(BUILD)/6_final_extract_$$corner.log; cat $(BUILD)/6_final_extract_$$corner.err; exit 1; }; \
+	  grep -E '^(extract|timing):' $(BUILD)/6_final_extract_$$corner.log; \
+	done
 $(VIEWS)/$(DESIGN).lef: $(BUILD)/6_final.odb flow/lib/views.tcl
 	@mkdir -p $(VIEWS)
 	VIEW=lef $(OPENROAD_RUN) -log $(VIEWS)/lef.log flow/lib/views.tcl > /dev/null 2> $(VIEWS)/lef.err \

@@ -10,17 +10,24 @@ load_stage $build/$::env(EXTRACT_STAGE).odb
 # gave 3.4 times as much on the routed database of run 09 (3588 pF against
 # 1056 pF over 49,256 nets) and a setup WNS of -18.9 ns after +0.111 ns at
 # global routing, so they are not used. The kit has one pattern file, so
-# every corner gets the same wires and the corners differ in their cells.
-# Nothing is written back, because extraction drops the router's patches
-# from the database.
-foreach corner $::env(EXTRACT_CORNERS) {
-  define_process_corner -ext_model_index 0 $corner
-  extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  write_spef $::env(EXTRACT_OUT)_$corner.spef
-  puts "extract: wrote $::env(EXTRACT_OUT)_$corner.spef with the kit's pattern rules"
-}
+# each corner's capacitance is scaled as sign-off scales it (the loads of run
+# 09's worst path read 1.11 to 1.12 times the flow's at the slow corner),
+# and the ECO stage repairs against the same figures. Nothing is written
+# back, because extraction drops the router's patches from the database.
+# One corner is extracted in each session, because a second extraction in
+# the same session took the first corner's scaling into its own.
+set corner $::env(EXTRACT_CORNER)
+set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
+define_process_corner -ext_model_index 0 $corner
+extract_parasitics -ext_model_file $tech(kit)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+adjust_rc -cc_factor [dict get $capacitance_scale $corner] -gndc_factor [dict get $capacitance_scale $corner]
+write_spef $::env(EXTRACT_OUT)_$corner.spef
+puts "extract: wrote $::env(EXTRACT_OUT)_$corner.spef with the kit's pattern rules"
 
-# timing on the extracted parasitics
+# timing on the extracted parasitics, once both corners are written
+if {![file exists $::env(EXTRACT_OUT)_slow.spef] || ![file exists $::env(EXTRACT_OUT)_fast.spef]} {
+  exit
+}
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(EXTRACT_OUT)_$corner.spef
 }
