@@ -131,7 +131,33 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 855,582
      - 49.3%
 
+   * - 11
+     - fa7a3db
+     - 6
+     - stopped in global placement (GPL-0305)
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - 48,618 (synthesis)
+     - not reached
+     - not reached
+   * - 12
+     - fa7a3db
+     - 6
+     - clock tree; global routing's timing repair unfinished
+     - +0.586 (placement), +0.451 (clock tree), -8.190 (global routing, before repair)
+     - 0.0 (placement, clock tree), -743.5 (global routing, before repair)
+     - -0.210 (placement), +0.080 (clock tree), -1.172 (global routing, before repair)
+     - 0
+     - not run
+     - 47,096 (placement)
+     - 786,417 (placement)
+     - 47.0% (placement)
+
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,
-``08_first_full_pass.rst``, ``09_gate_roots.rst``.
+``08_first_full_pass.rst``, ``09_gate_roots.rst``,
+``11_wire_capacitance.rst``, ``12_scaled_repair.rst``.

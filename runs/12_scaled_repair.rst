@@ -1,0 +1,64 @@
+Run 12: registered selects, scaled wire capacitance and kept gate roots
+=======================================================================
+
+Run 12 is ``make signoff`` in a clean checkout of f35bb16 (RTL fa7a3db,
+C = 6), 8 threads. It carries run 11's changes, global placement on
+nominal wire capacitance, and a clock stage that keeps the root buffer
+behind a clock gate wherever the gate could not drive the merged net.
+
+Placement and clock tree
+------------------------
+
+.. code-block:: text
+
+   synthesis: 48618 cells, 37611 without buffers or macros, 6596 flops, 8 macros
+   timing: 3_1_global_place setup WNS -1.903 ns TNS -257.9 ns (slow), hold WNS -0.252 ns (fast)
+   cells: 47096 placed cells (no fill, decap or tap), 7463 of them buffers
+   cells: cell area 786417 um2, macro area 637759 um2, utilization 47.0%
+   timing: 3_place setup WNS 0.586 ns TNS 0.0 ns (slow), hold WNS -0.210 ns (fast)
+   clock: 92 clock gates with one register moved next to it
+   clock: 158 root buffers behind clock gates taken out, 212 kept for their load
+   timing: 4_1_tree setup WNS 0.040 ns TNS 0.0 ns (slow), hold WNS -1.428 ns (fast)
+   timing: 4_cts setup WNS 0.451 ns TNS 0.0 ns (slow), hold WNS 0.080 ns (fast)
+
+With the slow corner's wire capacitance at 1.40 times the kit's fit,
+placement repair added 1,821 cells over run 09 (45,275) and ended 14 ps
+short of the plan's +0.60 ns. The clock stage met its +0.35 ns. Its
+electrical report lists 15 slew misses, all on the enables of
+condition-mask clock gates: the tree builder moves each gate to the middle
+of its registers (in this run ``gen_condition[2].gen_mask_word[0].
+gen_mask_byte[1]`` went from x = 1040 um, beside its enable's driver, to
+x = 1450 um), which leaves the enable net several hundred micrometres
+long.
+
+Global routing
+--------------
+
+.. code-block:: text
+
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   [INFO GRT-0102] Start extra iteration 42/50
+   route: global route overflow 0
+   timing: 5_1_grt_initial setup WNS -8.190 ns TNS -743.5 ns (slow), hold WNS -1.172 ns (fast)
+   [INFO RSZ-0034] Found 302 slew violations.
+   [INFO RSZ-0036] Found 255 capacitance violations.
+   [INFO RSZ-0038] Inserted 446 buffers in 423 nets.
+   route: overflow after repair_design 0
+   [INFO GRT-0012] Found 354 antenna violations.
+   route: overflow after repair_antennas 0
+
+The first global routing took 42 extra iterations to clear its overflow
+(run 09: 22), for 7.56 m of wire. The worst initial path runs from the
+registered select ``cond_mask_select[6]`` through an ``sg13g2_inv_1`` that
+drives 0.79 pF and the enable's ``sg13g2_nor2_1``, which drives 0.63 pF to
+the gate that the tree builder moved away. ``repair_design`` then cleared
+the slew and capacitance misses.
+
+The timing repair that follows had not finished after more than an hour.
+Read with gdb, the process was in hold repair for all of that time
+(``RepairHold::makeHoldDelay``), and each delay cell it placed started an
+incremental global routing of the nets it touched
+(``GlobalRouter::updateDirtyRoutes``). The fast corner's wire capacitance
+at 0.88 times the fit, and a hold WNS of -1.172 ns against run 09's
+-0.418 ns, give it many more endpoints to mend than in run 09, whose whole
+global-routing stage took 19 minutes.

@@ -13,8 +13,10 @@ and frames over an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit b7afaa5 (C = 6),
-as the specification's RTL freeze section says. The picture is the routed
+The block is **not signed off**. The RTL is frozen at commit fa7a3db (C = 6),
+as the specification's RTL freeze section says: it registers the register
+file's selects, a change made after the first freeze at b7afaa5 because run
+09's sign-off report called for it. The picture is the routed
 database of run 09 before its ECO stage: SRAM rows along the north edge,
 receive pins on the south edge, the capture pipeline in strips at the west
 and east edges, and the Metal5 wiring (red) over the middle of the core,
@@ -32,21 +34,25 @@ final database, its GDS and views, and `make signoff`'s own sign-off run
 were not reached. The sign-off command was then run in full, with every
 group, on run 09's routed database before the ECO stage (its GDS streamed
 from that database), and the project's own checks on the same database;
-those figures are marked "routed" below. Open items are listed in
-`signoff/pending`.
+those figures are marked "routed" below. Run 09 has the RTL of b7afaa5.
+Run 12 (`make signoff` from a clean checkout of f35bb16, RTL fa7a3db) carries
+the changes that run 09's reports called for: it met the clock stage's
+target, and its global routing's timing repair had not finished after more
+than an hour when this was written (`runs/12_scaled_repair.rst`). Open
+items are listed in `signoff/pending`.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
 | Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS -1.962 ns (routed), 227 of 13,857 endpoints | run 09, sign-off on the routed database | not met |
-| Setup WNS after placement | at least +0.60 ns | +0.604 ns | run 09 | met |
-| Setup WNS after clock tree | at least +0.35 ns | +0.610 ns | run 09 | met |
+| Setup WNS after placement | at least +0.60 ns | +0.586 ns (run 09, RTL b7afaa5: +0.604 ns) | run 12 | not met |
+| Setup WNS after clock tree | at least +0.35 ns | +0.451 ns (run 09: +0.610 ns) | run 12 | met |
 | Setup WNS after global routing | at least +0.15 ns | +0.111 ns, no overflow | run 09 | not met |
 | Setup WNS at sign-off | at least 0 | -1.962 ns (routed, before the ECO stage, whose repair estimated +0.030 ns) | run 09 | not met |
 | Hold, `func` | no violation | -0.111 ns at one scan shift pin (routed; the ECO stage's repair estimated +0.080 ns) | run 09 | not met |
 | Hold, `shift` | no violation | -2.397 ns at the slow corner on 267 functional-input endpoints (routed), from an input delay of 0 against the propagated clock in the shift constraints; with the inputs at the mean clock arrival (0589909), -0.111 ns at the one scan shift pin that `func` also misses | run 09 (routed) | not met |
 | Clock slew | 150 ps at the typical corner (sign-off) | 1,258 ps at `cond_mask[447]`, 221 of 6,391 clock pins over | run 09 (routed) | not met |
 | Slew and capacitance | Liberty's limits | 75 slew and 130 capacitance misses at the slow corner (routed), worst on condition-mask nets | run 09 (routed) | not met |
-| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 45,275 placed at C = 6, 49,681 after global routing | run 09 | C = 6; the estimate is not reached |
+| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,096 placed at C = 6 (run 09: 45,275 placed, 49,681 after global routing) | run 12 | C = 6; the estimate is not reached |
 | SRAM macros | 8 | 8 | run 09 | met |
 | Utilization at 1.6:1 | 50% on the final database | 49.3% and aspect 1.600 on the routed database | run 09 (routed) | open until the final database |
 | Receive throughput | 8 symbols per cycle | 8.0 | bench `workload` | met |
@@ -113,7 +119,8 @@ database (`make final_floorplan`) and hold at every endpoint between
 runs the bench alone. A whole `make signoff` takes several hours: in run 09
 the stages through global routing took about 35 minutes, the route stage
 71 (60 of them in the first detailed routing), and the ECO stage's reroute
-more than 100 without converging.
+more than 100 without converging. In run 12 the global-routing stage alone
+ran for more than two hours, most of it in hold repair.
 
 Of these, the stages through the route stage have completed a run from a
 clean checkout (run 09). The ECO stage, GDS, views and `make signoff`'s own
@@ -125,7 +132,8 @@ RC correlation ran on run 09's routed database before the ECO stage
 of core (die 2208.96 x 1383.48 um, 3,056,052 um2), taken from run 08's
 global-routing database at 49.8%; run 09's routed database is at 49.3%.
 
-The flow's extraction uses the kit's OpenRCX pattern rules at every
-corner, where sign-off takes 1.12 and 0.88 times their capacitance for its
-slow and fast corners, so the ECO stage's own figures are a little
-optimistic at the slow corner until it reads sign-off's parasitics.
+The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
+session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
+the fast one, as sign-off does. The estimates before routing scale wire
+capacitance by 1.40 at the slow corner and 0.88 at the fast one, except in
+global placement (`runs/11_wire_capacitance.rst`).
