@@ -31,6 +31,18 @@ gen_mask_byte[1]`` went from x = 1040 um, beside its enable's driver, to
 x = 1450 um), which leaves the enable net several hundred micrometres
 long.
 
+The clock slew at every register clock pin was read on the clock-tree
+databases of runs 09 and 12 with the same script (placement parasitics,
+the flow's present slow-corner scaling):
+
+.. code-block:: text
+
+   run 09: clkslew: 6399 register clock pins, worst 1.266 ns at gen_condition[8].enable_q, 9 over 0.3 ns
+   run 12: clkslew: 6604 register clock pins, worst 0.293 ns at cond_mask[57], 0 over 0.3 ns
+
+Sign-off's limit is 0.15 ns at the typical corner on the extracted wires,
+so this shows the direction, not a pass.
+
 Global routing
 --------------
 
@@ -62,3 +74,22 @@ incremental global routing of the nets it touched
 at 0.88 times the fit, and a hold WNS of -1.172 ns against run 09's
 -0.418 ns, give it many more endpoints to mend than in run 09, whose whole
 global-routing stage took 19 minutes.
+
+Hold repair on placement parasitics (run 13)
+--------------------------------------------
+
+To shorten the stage, its copy in a separate worktree (run 13, from run
+12's clock-tree database) repaired setup on the routed wires and hold on
+placement parasitics (``estimate_parasitics -placement`` between the two
+``repair_timing`` calls). It reproduced run 12's figures up to the timing
+repair, and the following ``detailed_placement`` then crashed:
+
+.. code-block:: text
+
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# grt::GRouteDbCbk::instItermsDirty(odb::dbInst*)
+    5# odb::dbInst::setLocation(int, int)
+    7# dpl::Opendp::detailedPlacement(...)
+
+The change is not in the flow.
