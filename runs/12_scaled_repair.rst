@@ -93,3 +93,27 @@ repair, and the following ``detailed_placement`` then crashed:
     7# dpl::Opendp::detailedPlacement(...)
 
 The change is not in the flow.
+
+Global routing with nominal capacitance (run 14)
+------------------------------------------------
+
+The global-routing stage was also run by hand on run 12's clock-tree
+database with the wire capacitance at 1.0 for both corners, the setting of
+run 09:
+
+.. code-block:: text
+
+   route: global route overflow 0
+   timing: 5_1_grt_initial setup WNS -5.920 ns TNS -198.8 ns (slow), hold WNS -1.428 ns (fast)
+
+Its worst path is the same kind: ``cond_mask_select[7]`` drives 0.40 pF,
+an ``sg13g2_inv_1`` 0.48 pF and the enable's ``sg13g2_nor2_1`` 0.51 pF. The
+scaling adds to these misses but does not cause them. The enables of the
+gates that the tree builder moved are short in the placement estimate (the
+enable of condition 2's ``gen_mask_byte[1]`` in word 0 read 0.107 pF at the
+slow corner on the clock-tree database) and long once routed through the
+crowded middle of the core,
+where the first global routing needed 42 extra iterations. The next step
+is to move each gate's enable driver next to its gate after the tree, so
+that the flops that feed it, which have the whole cycle, take the
+distance.
