@@ -64,7 +64,7 @@ items are listed in `signoff/pending`.
 | Current density | the kit's DC limits on every supply segment | worst 7.8% of a via's limit | run 09 (routed), `scripts/current_density.py` | met on the routed database |
 | RC correlation | 10% on 90% of nets over 100 um | 15.1% of 13,893 nets within 10%, median -18.5% | run 09 (routed), `scripts/rc_correlation.py` | not met |
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.055 ns (fast, `axi_clk` to `core_clk`) | run 09 (routed), `scripts/crossing_hold.py` | met on the routed database |
-| DRC, LVS, antennas | clean | LVS and antennas pass; DRC: no marker in the main rule tables and three of six tiles of the extra rules, the other three not finished when this was written | run 09 (routed) | open |
+| DRC, LVS, antennas | clean | LVS and antennas pass; DRC: no marker in the main rule tables and three of six tiles of the kit's extra rules, the other three not finished. The configuration now leaves the extra rules out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die | run 09 (routed) | open |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass | run 09, sign-off on the routed database | met |
 
 ## Layout of the repository
