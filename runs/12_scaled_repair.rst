@@ -117,3 +117,43 @@ where the first global routing needed 42 extra iterations. The next step
 is to move each gate's enable driver next to its gate after the tree, so
 that the flops that feed it, which have the whole cycle, take the
 distance.
+
+Enable drivers next to their gates (run 15)
+-------------------------------------------
+
+The clock stage was then run on run 12's placed database with one more
+step after the tree: the driver of each clock gate's enable is moved next
+to the gate before the tree's legalization (f35bb16's clock stage
+otherwise). Global routing was run to its first timing report only:
+
+.. code-block:: text
+
+   clock: 446 enable drivers moved next to their clock gates
+   timing: 4_1_tree setup WNS -1.537 ns TNS -14.2 ns (slow), hold WNS -1.428 ns (fast)
+   timing: 4_cts setup WNS 0.506 ns TNS 0.0 ns (slow), hold WNS 0.080 ns (fast)
+   timing: 5_1_grt_initial setup WNS -6.019 ns TNS -564.9 ns (slow), hold WNS -0.721 ns (fast)
+
+.. list-table::
+   :header-rows: 1
+
+   * - First global routing of the clock-tree database
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+   * - run 12
+     - -8.190
+     - -743.5
+     - -1.172
+   * - run 15, enable drivers moved
+     - -6.019
+     - -564.9
+     - -0.721
+
+The worst paths now run from the registered selects through the read
+multiplexer (an ``sg13g2_inv_1`` on 0.64 pF, an ``sg13g2_o21ai_1`` on
+0.47 pF into ``condition_read_q[0]``) and from condition-mask flops whose
+outputs carry up to 1.09 pF. Every one of them crosses the middle of the
+core, where the first global routing needed 45 extra iterations. The step
+is kept in the clock stage; no run has taken it through the rest of global
+routing.
+

@@ -94,6 +94,28 @@ if {[llength $gate_roots] > 0} {
   rsz::remove_buffers_cmd $root_insts
 }
 
+# Move the driver of each clock gate's enable next to the gate, because the
+# tree builder moves a gate to the middle of its registers, and the enable
+# then crossed the crowded middle of the core (run 12: 0.63 pF on one
+# sg13g2_nor2_1 at global routing). The flops in front of the driver have
+# the whole cycle. The legalization after the tree puts the drivers into
+# rows.
+set moved_enables 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] ni $tech(clock_gates)} continue
+  set net [[$inst findITerm GATE] getNet]
+  if {$net eq "NULL" || [$net getITermCount] != 2} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || [[$driver getMaster] findMTerm CLK] ne "NULL"} continue
+  lassign [$inst getLocation] x y
+  $driver setLocation [expr {$x - [[$driver getMaster] getWidth]}] $y
+  incr moved_enables
+}
+puts "clock: $moved_enables enable drivers moved next to their clock gates"
+
 # Delay axi_clk by a chain of tree buffers at its pin until its mean latency
 # meets that of core_clk, because the paths between the two are timed as
 # synchronous. Tree buffers track the core tree across corners.
