@@ -66,8 +66,9 @@ drives 0.79 pF and the enable's ``sg13g2_nor2_1``, which drives 0.63 pF to
 the gate that the tree builder moved away. ``repair_design`` then cleared
 the slew and capacitance misses.
 
-The timing repair that follows had not finished after more than an hour.
-Read with gdb, the process was in hold repair for all of that time
+The timing repair that follows had not finished when the run was stopped,
+3 h 45 min after the stage began. Read with gdb at intervals from 12:47 to
+14:02, the process was in hold repair each time
 (``RepairHold::makeHoldDelay``), and each delay cell it placed started an
 incremental global routing of the nets it touched
 (``GlobalRouter::updateDirtyRoutes``). The fast corner's wire capacitance

@@ -146,7 +146,7 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
    * - 12
      - fa7a3db
      - 6
-     - clock tree; global routing's timing repair unfinished
+     - clock tree; stopped after 3 h 45 min in global routing's hold repair
      - +0.586 (placement), +0.451 (clock tree), -8.190 (global routing, before repair)
      - 0.0 (placement, clock tree), -743.5 (global routing, before repair)
      - -0.210 (placement), +0.080 (clock tree), -1.172 (global routing, before repair)

@@ -37,9 +37,11 @@ from that database), and the project's own checks on the same database;
 those figures are marked "routed" below. Run 09 has the RTL of b7afaa5.
 Run 12 (`make signoff` from a clean checkout of f35bb16, RTL fa7a3db) carries
 the changes that run 09's reports called for: it met the clock stage's
-target, and its global routing's timing repair had not finished after more
-than an hour when this was written (`runs/12_scaled_repair.rst`). Open
-items are listed in `signoff/pending`.
+target, and it was stopped after 3 h 45 min in global routing, still in hold
+repair (`runs/12_scaled_repair.rst`). The clock stage now also moves each
+clock gate's enable driver next to its gate, which the first global routing
+of run 15 judged (-6.019 against -8.190 ns); no run has taken that step
+further. Open items are listed in `signoff/pending`.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
@@ -120,7 +122,7 @@ runs the bench alone. A whole `make signoff` takes several hours: in run 09
 the stages through global routing took about 35 minutes, the route stage
 71 (60 of them in the first detailed routing), and the ECO stage's reroute
 more than 100 without converging. In run 12 the global-routing stage alone
-ran for more than two hours, most of it in hold repair.
+ran for 3 h 45 min, most of it in hold repair, before it was stopped.
 
 Of these, the stages through the route stage have completed a run from a
 clean checkout (run 09). The ECO stage, GDS, views and `make signoff`'s own
