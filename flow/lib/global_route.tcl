@@ -48,11 +48,27 @@ repair_antennas [lindex [split $tech(diode) /] 0] -iterations 5 -ratio_margin 30
 global_connect
 puts "route: overflow after repair_antennas [route_incrementally]"
 
+# Repair hold with a bounded number of delay cells, because every cell that
+# hold repair places here reroutes the nets that it touches: run 12 spent
+# more than three hours in hold repair at this stage without finishing it.
+# What the bound leaves is repaired by the ECO stage on extracted wires.
+proc repair_hold_bounded {} {
+  global flow block
+  if {[catch {repair_timing -hold -hold_margin $flow(hold_margin) \
+                -max_buffer_percent $block(grt_hold_buffer_percent) -max_utilization 60} message]} {
+    if {[string first RSZ-0060 $message] < 0} {
+      error $message
+    }
+    puts "route: hold repair stopped at its bound of $block(grt_hold_buffer_percent)% of the instances"
+  }
+}
+
 # Repair toward the stage margin of +0.15 ns, with reserve for detailed
 # routing.
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.25 -hold_margin $flow(hold_margin) \
-  -repair_tns 100 -max_utilization 60
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_utilization 60
+estimate_parasitics -global_routing
+repair_hold_bounded
 puts "route: global route overflow [route_incrementally]"
 
 # Repair slew, capacitance and fanout once more, because timing repair and
@@ -62,8 +78,9 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 10 -cap_margin 10
 puts "route: overflow after the last repair_design [route_incrementally]"
 estimate_parasitics -global_routing
-repair_timing -setup -hold -setup_margin 0.25 -hold_margin $flow(hold_margin) \
-  -repair_tns 100 -max_utilization 60
+repair_timing -setup -setup_margin 0.25 -repair_tns 100 -max_utilization 60
+estimate_parasitics -global_routing
+repair_hold_bounded
 puts "route: global route overflow [route_incrementally]"
 check_placement
 check_antennas -report_file $build/5_1_grt_antennas.rpt

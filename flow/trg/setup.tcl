@@ -14,3 +14,7 @@ set block(setup_margin) 0.6
 # scan chains by clock port, and the ports that feed synchronizers
 set block(scan_chains) {{core_clk 8} {axi_clk 1} {trace_clk 1}}
 set block(first_stage_ports) {core_rst_n axi_rst_n trace_rst_n}
+
+# delay cells that each hold repair at global routing may place, in percent
+# of the instances
+set block(grt_hold_buffer_percent) 0.5
