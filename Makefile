@@ -183,7 +183,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) gds views power_sources
 	status=0; \
-	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run signoff/$(DESIGN).toml --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold || status=1; \
 	exit $$status
