@@ -108,7 +108,7 @@ Pin map
      - the same band as on the west edge
 
 The exact positions and layers of the pins are in the LEF. Signals inside the
-block use Metal1 to Metal5, and TopMetal1 carries only the supply straps. The
+block use Metal1 to TopMetal1, where they run between the supply straps. The
 LEF obstructs Metal1 to TopMetal1 over the whole block, so chip signals may
 cross it on TopMetal2 only, between the supply straps.
 

@@ -335,11 +335,12 @@ of a macro's periphery lie within 38.8 um of its pin edge, so at least one
 Metal5 VDD strap must cross that band on every macro. The block has no ring
 and uses no TopMetal2, because the chip grid crosses it on TopMetal2.
 
-Signals and clock trees route on Metal1 to Metal5, so TopMetal1 holds only the
-supply straps. In the first full pass the router had put the register file's
-gated clock nets on TopMetal1 in the densest area of the die, where every
-TopVia1 stack must land between the straps, and detailed routing stalled
-there. The clock trees use the default wire spacing for the same reason.
+Signals route on Metal1 to TopMetal1, between the TopMetal1 supply straps,
+and clock trees on Metal3 to Metal5. In the first full pass the router had
+put the register file's gated clock nets on TopMetal1 in the densest area
+of the die, where every TopVia1 stack must land between the straps, and
+detailed routing stalled there. The clock trees use the default wire
+spacing for the same reason.
 
 A clock gate with no more than eight loads below it drives them itself,
 without the root buffer that the tree builder puts behind each gate. The

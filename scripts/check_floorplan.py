@@ -331,13 +331,13 @@ for index in range(sum(CHAINS.values())):
           f"({flops} flops on {', '.join(sorted(str(c) for c in clocks))}, reaches scan_out {reaches}, ends on a synchronizer {ends_on_sync})")
 check("scan coverage", len(covered) == len(scan_flops), f"({len(covered)} of {len(scan_flops)} scan flops on a chain)")
 
-# routing layers: signals on Metal2 to Metal5, supply pins on TopMetal1 and nothing on TopMetal2
+# routing layers: signals on Metal2 to TopMetal1, supply pins on TopMetal1 and nothing on TopMetal2
 tech_file = os.environ.get("TECH_FILE", "build/tech/tech.tcl")
 setting = None
 if os.path.exists(tech_file):
     found = re.search(r"^set tech\(signal_layers\) (\S+)", open(tech_file).read(), re.M)
     setting = found.group(1) if found else None
-check("routing range", setting == "Metal2-Metal5", f"(signals on {setting} in {tech_file})")
+check("routing range", setting == "Metal2-TopMetal1", f"(signals on {setting} in {tech_file})")
 supply_layers = set()
 top_metal2 = 0
 for net in block.getNets():
@@ -365,9 +365,9 @@ for net in block.getNets():
             if opcode == odb.dbWireDecoder.END_DECODE:
                 break
             layer = decoder.getLayer()
-            if layer is not None and layer.getName() in ("TopMetal1", "TopMetal2"):
+            if layer is not None and layer.getName() == "TopMetal2":
                 signal_top += 1
-check("signal layers", signal_top == 0, f"({signal_top} signal segments above Metal5)")
+check("signal layers", signal_top == 0, f"({signal_top} signal segments on TopMetal2)")
 
 # no flop that reaches an SRAM input through logic has an asynchronous reset
 reset_driven = []

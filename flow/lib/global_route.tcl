@@ -9,7 +9,7 @@ load_stage $build/4_cts.odb
 # the supply vias under each TopMetal1 pair take about half of the horizontal
 # tracks, and with Metal3 at 0.5 the strap columns across the centre
 # overflowed for more than half an hour.
-set_global_routing_layer_adjustment Metal2-Metal5 0.15
+set_global_routing_layer_adjustment Metal2-TopMetal1 0.15
 set_global_routing_layer_adjustment Metal2 0.65
 
 # Return the total overflow in a router's congestion report.

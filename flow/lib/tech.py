@@ -7,9 +7,13 @@ import re
 import sys
 from pathlib import Path
 
-# Signals and clocks stay below TopMetal1, which carries the supply straps,
-# and above Metal1, which is left to the rails and cell pins.
-SIGNAL_RANGE = ("Metal2", "Metal5")
+# Signals route on Metal2 to TopMetal1, between TopMetal1's supply straps,
+# and clocks on Metal3 to Metal5, since gated clock nets on TopMetal1 stalled
+# the detailed router in the first full pass. Metal1 is left to the rails
+# and cell pins. With TopMetal1 the first global routing of run 15's
+# clock-tree database needed 27 extra iterations instead of 45 and read
+# -3.441 ns setup and -0.243 ns hold instead of -6.019 and -0.721.
+SIGNAL_RANGE = ("Metal2", "TopMetal1")
 CLOCK_RANGE = ("Metal3", "Metal5")
 
 # cells kept usable although the kit's place-and-route list excludes them
