@@ -7,8 +7,14 @@ set block(sdc_shift) constraints/trg_shift.sdc
 set block(test_inputs) {test_mode scan_en}
 set block(threads) 8
 
-# placement, and the setup margin that the plan asks of it
-set block(place_density) 0.50
+# Placement density, and the setup margin that the plan asks of it. At 0.50
+# the logic packed into the middle of the area below the SRAM rows and left
+# the corners empty, and the first global routing detoured around it (45
+# extra iterations, -6.019 ns). At 0.40, with signals on Metal2 to
+# TopMetal1, the first global routing needed 10 extra iterations and read
+# -0.950 ns setup and +0.008 ns hold, for 6.38 m of wire against 7.13 m at
+# 0.50, although the clock stage ended at -0.288 ns against +0.506 ns.
+set block(place_density) 0.40
 set block(setup_margin) 0.6
 
 # scan chains by clock port, and the ports that feed synchronizers
