@@ -48,6 +48,12 @@ remove_fillers
 set places_before [instance_places]
 set pins_before [net_pins]
 global_route -start_incremental
+# Hold every net to a tighter transition than the kit's limit of 2.51 ns,
+# because timing repair does not rebuffer a weak gate on a long net: on run
+# 18's global-routing database it made no progress on paths through an
+# sg13g2_nand4_1 at 2.25 ns of slew, while this limit gave 50 buffers and 76
+# resized cells, after which timing repair reached +0.071 ns from -0.656 ns.
+set_max_transition $block(eco_max_transition) [current_design]
 repair_design -slew_margin 0 -cap_margin 0
 repair_timing -setup -hold -setup_margin $block(eco_setup_margin) -hold_margin $flow(hold_margin) \
   -repair_tns 100 -max_utilization 60
