@@ -299,8 +299,9 @@ when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. The next ready
 comes once the previous transaction has been answered and the core domain
 has finished it, so a register access takes about five ``axi_clk`` cycles.
 The read of an address that a write has just changed returns the new
-value. ``awprot`` and ``arprot`` are
-ignored. The two low address bits are ignored.
+value. A write response leaves ``s_axi_rdata`` unchanged, so between read
+responses it holds the data of the last read, or 0 after an AXI reset.
+``awprot`` and ``arprot`` are ignored. The two low address bits are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +513,8 @@ A port never accepts a transfer while the logic behind it is in reset.
 The AXI ready outputs are low in every ``axi_clk`` cycle that starts with the
 core domain in reset. A transfer that completes in the cycle in which a core
 reset asserts is answered with SLVERR, and a response already on the B or R
-channel keeps its value. A bank write that was accepted before a core or AXI
+channel keeps its value. A write that a core reset answers with SLVERR can
+set ``s_axi_rdata`` to 0. A bank write that was accepted before a core or AXI
 reset may or may not have reached the bank. A register write that the core
 domain has not yet performed when it sees an AXI reset is dropped.
 

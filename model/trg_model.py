@@ -2104,6 +2104,18 @@ def case_sequencer():
     # every condition in both modes, on events and on counter and timer flags
     planned = condition_laps(case)
 
+    # level 3 B in mode "any" on the flag of counter 3 alone, with A disabled
+    case.condition(3, 0, [], enable=False)
+    case.condition(3, 1, [counter_source(3)], trigger=True, target=4)
+    case.counter(3, sof(7), 3)
+    case.arm(3)
+    start = case.settle() + 20
+    for step in range(3):
+        frames_at(case, [7], start + 40 * step)
+    case.idle_all_until(start + 200)
+    case.wait_until(start + 200)
+    quiet_reads(case, [0x0014, 0x0018, 0x0338])
+
     # every counter to 0xFFFF and on, each counting the flag of counter 3 in every cycle
     for level in range(NUM_LEVELS):
         for which in (0, 1):
@@ -2131,7 +2143,12 @@ def case_sequencer():
     quiet_reads(case, [0x0308, 0x0318, 0x0338])
     case.read(0x0328, mask=0x80000000)
     case.finish(case.settle() + 40)
-    check_laps(case, planned)
+    block = check_laps(case, planned)
+
+    # confirm that level 3 B was taken on counter 3's flag alone
+    alone = 1 << counter_source(3)
+    if not any(index == 7 and not mode_all and selected == alone for _, index, mode_all, selected in block.taken):
+        raise ValueError('%s: level 3 B is never taken on the flag of counter 3 alone' % case.name)
     return case
 
 
@@ -2265,7 +2282,7 @@ def condition_laps(case):
 
 
 def check_laps(case, planned):
-    """Check the model against the planned takes.
+    """Check the model against the planned takes, and return the model's run.
 
     Every condition must be taken in both modes, and every B condition in
     mode "any" on a single counter or timer flag.
@@ -2285,6 +2302,7 @@ def check_laps(case, planned):
         if not any(index == 2 * level + 1 and not mode_all and selected in flags
                    for index, mode_all, selected in taken.values()):
             raise ValueError('%s: level %d B is never taken on one flag alone' % (case.name, level))
+    return block
 
 
 def invalid_code(ones):
