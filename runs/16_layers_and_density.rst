@@ -189,3 +189,113 @@ both checkouts during their detailed routing, before make came to the ECO
 stage, and touches no input of an earlier stage (run 17's checkout carries
 it as c2a714d on top of d5c193e). The earlier stages still repair to the
 kit's limit.
+
+Run 18: detailed routing, ECO and views
+---------------------------------------
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.   Number of violations = 27187.   11 min 22 s
+   [INFO DRT-0195] Start 3rd optimization iteration.   Number of violations = 307.
+   [INFO DRT-0195] Start 5th guides tiles iteration.   Number of violations = 0.
+   route: 55 antenna violations after round 0
+   [INFO GRT-0015] Inserted 87 diodes.
+   route: 0 antenna violations after round 1
+   timing: 5_route_extracted setup WNS -1.220 ns TNS -87.3 ns (slow), hold WNS -0.038 ns (fast)
+   timing: 6_eco_start setup WNS -1.220 ns TNS -87.3 ns (slow), hold WNS -0.038 ns (fast)
+   [INFO RSZ-0034] Found 149 slew violations.
+   [INFO RSZ-0038] Inserted 101 buffers in 159 nets.
+   [INFO RSZ-0051] Resized 5 instances: 5 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0032] Inserted 40 hold buffers.
+   eco: 242 cells added or resized
+   eco: 603 nets to route again
+   route: 0 router violations after the ECO
+   eco: 4 antenna violations
+   timing: 6_eco setup WNS -0.991 ns TNS -68.0 ns (slow), hold WNS 0.080 ns (fast)
+
+The first detailed routing converged in six iterations and 37 minutes,
+against 62 for run 08 at a density of 0.50, and the whole route stage took
+70 minutes. The ECO stage took 24 minutes, its reroute of 603 nets
+converging in seven iterations, and the views 12 more.
+
+The ECO's timing repair works on the extracted parasitics, and they stay
+attached to a net that ``repair_design`` splits. The gate
+``_55666_`` (``sg13g2_nand4_1``) still read 2.84 ns of slew after a buffer
+was put on its net, so ``repair_timing`` saw no gain from any move and
+left the setup misses. The same steps by hand on the routed database read
+-0.991 ns with the extracted parasitics and -0.597 ns when every net was
+estimated from placement afterwards. The four antenna violations that the
+ECO's reroute leaves get no diode, because the stage has no antenna round.
+
+Run 18: sign-off and the project's checks
+-----------------------------------------
+
+.. code-block:: text
+
+   OPEN  slack   setup/func/slow_1p08V_125C: -0.42354 ns, u_sequencer.gen_condition[0].u_condition.sources[7]$_DFF_PN0_/Q
+                 to timer_value[36]$_DFFE_PN0N_/D; 78 of 14265 endpoints miss, by 17.74 ns in all
+   OPEN  clocks  slew/func/typ_1p20V_25C: 262.78 ps (at most 150), cond_mask[197]$_DFF_PN0_/CLK; 12 of 6596 pins over
+   OPEN  electrical  slew: gen_lane[1].u_reply_lane.u_ram.u_sram/A_ADDR[5] 0.6175 ns (at most 0.5952);
+                 capacitance: load_slew20899/X 344.7 fF (at most 300), load_slew20898/X 309.4 fF
+   FAIL  antenna 4 nets break an antenna rule: _14330_ on Metal4 (202.07), cond_mask[345] on Metal5 (276.86),
+                 net20831 on Metal3 (244.82) and 1 more
+   FAIL  lvs     1 shorts: _31536_ [_72123_/Y (1520.64, 251.37)] with _31537_ [_72124_/X (1522.80, 255.15)]
+   PASS  ir      VSS 0.26042 %, VDD 0.153 %
+   figures: synth_cells=48610 cell_area_um2=8.9719e+05 wire_length_um=5.2559e+06 power_mw=47.387
+            setup_slack_ns=-0.42354 hold_slack_ns=0.021308
+   SIGNOFF FAIL trg (not signed off): 22 passed; failed: antenna, drc, lvs, record; open: slack, clocks, electrical
+
+Hold passes in both modes at every corner. The drc and record checks failed
+only because the pending rows ``trg:drc`` and ``trg:record`` no longer had
+anything under them; the main DRC rule tables gave no marker, and the run
+wrote ``runs/signoff.csv``. Both rows are gone.
+
+The worst path is the sequencer's single-cycle step: a condition source
+through an inverter and a ``fanout20897`` (``sg13g2_buf_1``) that drives
+156 fF at 0.99 ns of slew, then through the condition reduction and the
+level logic into a timer register. The design review's R14 names this path.
+The ECO's 4 antenna nets and the short came with its reroute of 603 nets,
+whose detailed router reported no violation; the short joins the nets on
+inputs B and C of ``_72125_`` (``sg13g2_nor3_1``).
+
+The project's checks:
+
+.. code-block:: text
+
+   scan_shift: 6596 of 6596 flops on chains ... scan_shift: PASS
+   xcheck: 3028 samples, 0 unknown, 0 other errors (RTL and synthesized netlist)
+   stage_wns: 3_place -0.052, 4_cts -0.288, 5_1_grt -0.656, signoff -0.424 ns: FAIL
+   current_density: worst 35.0% (VSS Metal1, 0.0822 of 0.235 mA): PASS
+   check_floorplan: PASS utilization 50.7% on the final database (48% to 52%)
+   check_floorplan: FAIL port registers (longest 104.0 um, s_axi_wvalid to req_write$_SDFFE_PN0P_;
+                    3 ports without one: s_axi_arvalid s_axi_awvalid s_axi_bready)
+   rc_correlation: ERROR ... [ERROR STA-0107] fast is not the name of a scene.
+   crossing_hold: ERROR ... [ERROR STA-0107] fast is not the name of a scene.
+
+The last two load one corner, and the flow's parasitics procedure, which
+they call, set the layer RC of both. The procedure now takes the session's
+corners, and the typical corner got its wire scale of 1.0. Both scripts
+were then run by hand, from the fixed checkout, on run 18's databases and
+sign-off's parasitics:
+
+.. code-block:: text
+
+   rc_correlation: median error +15.4%, mean +29.9%, largest +1135.9%
+   rc_correlation: 2084 of 14269 nets (14.6%) within 10%, at least 90% needed
+   crossing_hold: fast axi_clk to core_clk: 781 endpoints, worst hold slack -0.008 ns
+                  (req_wstrb[1]$_DFFE_PP_/Q to u_register_file.register_write_q[1]$_DFFE_PN0P_/D)
+   crossing_hold: FAIL
+
+Sign-off's own hold check reads +0.021 ns on that path.
+
+Next steps
+----------
+
+* Repair to a transition limit of about 1.5 ns from placement on, not only
+  in the ECO stage, so that the global-routing stage starts without weak
+  gates on long nets.
+* Give the ECO stage's timing repair estimated parasitics on the nets that
+  it changes, and an antenna round after its reroute.
+* Keep each condition-mask byte's registers nearer to each other, so that
+  their gated-clock leaf nets stay short.

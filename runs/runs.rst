@@ -156,8 +156,46 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 786,417 (placement)
      - 47.0% (placement)
 
+   * - 16
+     - fa7a3db
+     - 6
+     - first global routing; stopped for the trials of run 18's record
+     - +0.586 (placement), +0.506 (clock tree), -6.019 (global routing, before repair)
+     - 0.0, 0.0, -564.9
+     - -0.210, +0.080, -0.721
+     - 0
+     - not run
+     - 47,096 (placement)
+     - 786,417 (placement)
+     - 47.0% (placement)
+   * - 17
+     - fa7a3db
+     - 6
+     - signals to TopMetal1, density 0.50; routed, in the ECO stage when the records were written
+     - +0.586 (placement), +0.506 (clock tree), -0.498 (global routing), -0.885 (routed, extracted)
+     - 0.0, 0.0, -16.0, -16.3
+     - -0.210, +0.080, +0.018, -0.077
+     - 0
+     - 0 (router)
+     - 47,096 (placement)
+     - 786,417 (placement)
+     - 47.0% (placement)
+   * - 18
+     - fa7a3db
+     - 6
+     - signals to TopMetal1, density 0.40; final database, GDS, views and sign-off (SIGNOFF FAIL)
+     - -0.052 (placement), -0.288 (clock tree), -0.656 (global routing), -1.220 (routed, extracted), -0.424 (sign-off)
+     - -0.1, -12.4, -43.1, -87.3, -17.74 (sign-off)
+     - -0.211, +0.080, +0.080, -0.038, +0.021 (sign-off)
+     - 0
+     - 0 (router); sign-off: main DRC rules clean, 1 LVS short, 4 antenna nets
+     - 47,304 (placement)
+     - 789,438 (placement); 897,186 (sign-off)
+     - 47.1% (placement), 50.7% (final)
+
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,
 ``08_first_full_pass.rst``, ``09_gate_roots.rst``,
-``11_wire_capacitance.rst``, ``12_scaled_repair.rst``.
+``11_wire_capacitance.rst``, ``12_scaled_repair.rst``,
+``16_layers_and_density.rst``.

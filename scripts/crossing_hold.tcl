@@ -16,7 +16,7 @@ foreach macro $block(macros) {
 }
 puts "crossing: reading $::env(CROSSING_DB)"
 read_db $::env(CROSSING_DB)
-set_parasitics
+set_parasitics $corner
 
 # read or estimate the parasitics
 switch $::env(CROSSING_PARASITICS) {

@@ -13,7 +13,7 @@ foreach macro $block(macros) {
 puts "rc: reading $::env(RC_DB)"
 read_db $::env(RC_DB)
 read_flow_constraints
-set_parasitics
+set_parasitics slow
 set top [ord::get_db_block]
 set dbu [$top getDbUnitsPerMicron]
 

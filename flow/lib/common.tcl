@@ -43,11 +43,13 @@ proc read_libraries {} {
 # so that hold repair does not count on wire delay.
 set flow(wire_cap_scale,slow) 1.40
 set flow(wire_cap_scale,fast) 0.88
+set flow(wire_cap_scale,typ) 1.0
 
-# Set the per-layer RC of the kit and the estimate for unrouted wires.
-proc set_parasitics {} {
+# Set the per-layer RC of the kit and the estimate for unrouted wires, for
+# the corners that the session defines.
+proc set_parasitics {{corners {slow fast}}} {
   global tech flow
-  foreach corner {slow fast} {
+  foreach corner $corners {
     foreach layer $tech(layers) {
       lassign $tech(rc,$layer) resistance capacitance
       set_layer_rc -corner $corner -layer $layer -resistance $resistance \

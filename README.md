@@ -16,58 +16,52 @@ and frames over an AXI4-Lite slave.
 The block is **not signed off**. The RTL is frozen at commit fa7a3db (C = 6),
 as the specification's RTL freeze section says: it registers the register
 file's selects, a change made after the first freeze at b7afaa5 because run
-09's sign-off report called for it. The picture is the routed
-database of run 09 before its ECO stage: SRAM rows along the north edge,
-receive pins on the south edge, the capture pipeline in strips at the west
-and east edges, and the Metal5 wiring (red) over the middle of the core,
-where the register file's read logic and clock gates sit. `runs/trg_placed.png`
-is the placed database of run 03.
+09's sign-off report called for it. Run 18 is the first `make signoff` from
+a clean checkout that went through to the final database, its GDS and
+views, the sign-off command and the project's own checks. Sign-off ends in
+SIGNOFF FAIL: setup misses by 0.424 ns on the sequencer's single-cycle step,
+and there are four antenna violations and one LVS short after the ECO
+stage's reroute. The picture is run 18's final database: SRAM rows along the
+north edge, receive pins on the south edge, the capture pipeline in strips at
+the west and east edges, Metal5 (red) over the logic and the few signal wires
+on TopMetal1 (blue). Open items are listed in `signoff/pending`.
 
 ## Targets
 
-Figures name the run that made them (see `runs/runs.rst`). Run 09 is
-`make signoff` from a clean checkout. It went through placement, the clock
-tree, global routing and detailed routing with no router and no antenna
-violation, and its ECO stage was still rerouting (145 violations after
-eleven iterations) when the run was stopped, so the ECO stage, the
-final database, its GDS and views, and `make signoff`'s own sign-off run
-were not reached. The sign-off command was then run in full, with every
-group, on run 09's routed database before the ECO stage (its GDS streamed
-from that database), and the project's own checks on the same database;
-those figures are marked "routed" below. Run 09 has the RTL of b7afaa5.
-Run 12 (`make signoff` from a clean checkout of f35bb16, RTL fa7a3db) carries
-the changes that run 09's reports called for: it met the clock stage's
-target, and it was stopped after 3 h 45 min in global routing, still in hold
-repair (`runs/12_scaled_repair.rst`). The clock stage now also moves each
-clock gate's enable driver next to its gate, which the first global routing
-of run 15 judged (-6.019 against -8.190 ns); no run has taken that step
-further. Open items are listed in `signoff/pending`.
+Figures name the run that made them (see `runs/runs.rst` and
+`runs/16_layers_and_density.rst`). Run 18 is `make signoff` in a clean
+checkout of c498c1a, with signals on Metal2 to TopMetal1 and a placement
+density of 0.40; its ECO stage ran with 19ef642, which reached the checkout
+during detailed routing and changes no earlier stage. Run 09 (RTL b7afaa5)
+is the earlier routed database.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS -1.962 ns (routed), 227 of 13,857 endpoints | run 09, sign-off on the routed database | not met |
-| Setup WNS after placement | at least +0.60 ns | +0.586 ns (run 09, RTL b7afaa5: +0.604 ns) | run 12 | not met |
-| Setup WNS after clock tree | at least +0.35 ns | +0.451 ns (run 09: +0.610 ns) | run 12 | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.111 ns, no overflow | run 09 | not met |
-| Setup WNS at sign-off | at least 0 | -1.962 ns (routed, before the ECO stage, whose repair estimated +0.030 ns) | run 09 | not met |
-| Hold, `func` | no violation | -0.111 ns at one scan shift pin (routed; the ECO stage's repair estimated +0.080 ns) | run 09 | not met |
-| Hold, `shift` | no violation | -2.397 ns at the slow corner on 267 functional-input endpoints (routed), from an input delay of 0 against the propagated clock in the shift constraints; with the inputs at the mean clock arrival (0589909), -0.111 ns at the one scan shift pin that `func` also misses | run 09 (routed) | not met |
-| Clock slew | 150 ps at the typical corner (sign-off) | 1,258 ps at `cond_mask[447]`, 221 of 6,391 clock pins over | run 09 (routed) | not met |
-| Slew and capacitance | Liberty's limits | 75 slew and 130 capacitance misses at the slow corner (routed), worst on condition-mask nets | run 09 (routed) | not met |
-| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,096 placed at C = 6 (run 09: 45,275 placed, 49,681 after global routing) | run 12 | C = 6; the estimate is not reached |
-| SRAM macros | 8 | 8 | run 09 | met |
-| Utilization at 1.6:1 | 50% on the final database | 49.3% and aspect 1.600 on the routed database | run 09 (routed) | open until the final database |
+| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS -0.424 ns, 78 of 14,265 endpoints, TNS -17.74 ns | run 18, sign-off | not met |
+| Setup WNS after placement | at least +0.60 ns | -0.052 ns (run 17, density 0.50: +0.586 ns) | run 18 | not met |
+| Setup WNS after clock tree | at least +0.35 ns | -0.288 ns (run 17: +0.506 ns) | run 18 | not met |
+| Setup WNS after global routing | at least +0.15 ns | -0.656 ns, no overflow (run 17: -0.498 ns) | run 18 | not met |
+| Setup WNS at sign-off | at least 0 | -0.424 ns | run 18 | not met |
+| Hold, `func` and `shift` | no violation | worst +0.021 ns (func, fast); shift +0.104 ns (fast) | run 18, sign-off | met |
+| Clock slew | 150 ps at the typical corner (sign-off) | 262.8 ps at `cond_mask[197]`, 12 of 6,596 clock pins over | run 18 | not met |
+| Slew and capacitance | Liberty's limits | one SRAM address-pin slew (0.618 ns against 0.595 ns) and two capacitance misses on ECO buffers (344.7 fF against 300 fF) | run 18 | not met |
+| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,304 placed at C = 6; sign-off counts 37,609 without buffers and ties | run 18 | C = 6; the estimate is not reached |
+| SRAM macros | 8 | 8 | run 18 | met |
+| Utilization at 1.6:1 | 50% on the final database | 50.7%, aspect 1.600 (the check allows 48% to 52%) | run 18, `scripts/check_floorplan.py` | met |
 | Receive throughput | 8 symbols per cycle | 8.0 | bench `workload` | met |
 | Full-slot reply | 262 cycles | 262 | bench `workload` | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10 cycles, spread 0 | bench `workload` | met |
-| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement; on the routed database all but port registers (103 um for `s_axi_wvalid`, 3 AXI inputs not traced to a register) | run 09, `scripts/check_floorplan.py` | not met on the routed database |
-| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 09 (routed netlist), `scripts/scan_shift.py` | met on the routed netlist |
-| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.14%, VSS 0.24%, from 308 TopMetal2 feed points each | run 09 (routed) | met on the routed database |
-| Current density | the kit's DC limits on every supply segment | worst 7.8% of a via's limit | run 09 (routed), `scripts/current_density.py` | met on the routed database |
-| RC correlation | 10% on 90% of nets over 100 um | 15.1% of 13,893 nets within 10%, median -18.5% | run 09 (routed), `scripts/rc_correlation.py` | not met |
-| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.055 ns (fast, `axi_clk` to `core_clk`) | run 09 (routed), `scripts/crossing_hold.py` | met on the routed database |
-| DRC, LVS, antennas | clean | LVS and antennas pass; DRC: no marker in the main rule tables and three of six tiles of the kit's extra rules, the other three not finished. The configuration now leaves the extra rules out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die | run 09 (routed) | open |
-| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass | run 09, sign-off on the routed database | met |
+| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement; on the final database all but port registers (104 um for `s_axi_wvalid`, 3 AXI inputs not traced to a register) | run 18, `scripts/check_floorplan.py` | not met on the final database |
+| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 18 (final netlist), `scripts/scan_shift.py` | met |
+| No unknown control output after reset | four-state simulation | pass on the RTL and the synthesized netlist | run 18, `scripts/xcheck.sh` | met |
+| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.15%, VSS 0.26%, from 308 TopMetal2 feed points each | run 18 | met |
+| Current density | the kit's DC limits on every supply segment | worst 35% (Metal1 rail, VSS) | run 18, `scripts/current_density.py` | met |
+| RC correlation | 10% on 90% of nets over 100 um | 14.6% of 14,269 nets within 10%, median +15.4% | run 18, `scripts/rc_correlation.py` (by hand after the run) | not met |
+| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst -0.008 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[1]` to `register_write_q[1]`), 1 of 824 endpoints below 0; sign-off's own hold check reads +0.021 ns on the same path | run 18, `scripts/crossing_hold.py` (by hand after the run) | not met |
+| DRC | clean | no marker in the kit's main rule tables; the extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die (run 09) | run 18 | met for the main rules |
+| LVS | clean | one short between `_31536_` and `_31537_` at the inputs of `_72125_` | run 18 | not met |
+| Antennas | clean | 4 nets over the ratio after the ECO stage's reroute | run 18 | not met |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 18 sign-off; coverage and mutants on aea964d | met |
 
 ## Layout of the repository
 
@@ -81,7 +75,7 @@ further. Open items are listed in `signoff/pending`.
 | `scripts/` | the project's own checks (floorplan rules, and the others listed below) |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
-| `runs/` | the runs table and a record of each run that decided something |
+| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run 18 |
 
 ## Tools
 
@@ -118,21 +112,26 @@ record (`make stage_wns`), RC correlation at global routing
 (`make current_density`), utilization and aspect ratio of the final
 database (`make final_floorplan`) and hold at every endpoint between
 `core_clk` and `axi_clk` (`make crossing_hold`). `tests/run_bench.sh [RUN]`
-runs the bench alone. A whole `make signoff` takes several hours: in run 09
-the stages through global routing took about 35 minutes, the route stage
-71 (60 of them in the first detailed routing), and the ECO stage's reroute
-more than 100 without converging. In run 12 the global-routing stage alone
-ran for 3 h 45 min, most of it in hold repair, before it was stopped.
+runs the bench alone. A whole `make signoff` takes about three and a half
+hours on 8 threads: in run 18, synthesis to the clock tree took 22 minutes,
+global routing 14, the route stage 70 (37 in the first detailed routing),
+extraction 3, the ECO stage 24, GDS and views 13, and the sign-off command
+about 30, followed by the project's checks. In that run the crossing hold
+check and RC correlation stopped at once (STA-0107), because they load one
+corner and the flow's parasitics procedure set both; they were fixed after
+the run and run by hand on its results, and the figures above come from
+those runs.
 
-Of these, the stages through the route stage have completed a run from a
-clean checkout (run 09). The ECO stage, GDS, views and `make signoff`'s own
-sign-off run have not completed, and none of their results is claimed
-here. The sign-off command, the scan shift simulation, the four-state
-check, the floorplan check, the crossing hold check, current density and
-RC correlation ran on run 09's routed database before the ECO stage
-(`runs/09_gate_roots.rst`). The outline is frozen at 2201.28 x 1375.92 um
-of core (die 2208.96 x 1383.48 um, 3,056,052 um2), taken from run 08's
-global-routing database at 49.8%; run 09's routed database is at 49.3%.
+The outline is frozen at 2201.28 x 1375.92 um of core (die 2208.96 x
+1383.48 um, 3,056,052 um2), taken from run 08's global-routing database at
+49.8%; run 18's final database is at 50.7%.
+
+The flow repairs setup and hold after placement, after the clock tree and at
+global routing, where hold repair is bounded to 0.5% of the instances a
+pass because each delay cell reroutes its nets. The ECO stage repairs
+transitions to 1.5 ns, timing and hold on the extracted routed database,
+and reroutes what it changed. Its timing repair does not yet see the effect
+of the buffers it adds (`eco_repair` in `signoff/pending`).
 
 The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
 session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
