@@ -133,6 +133,20 @@ global_route -end_incremental
 if {[dict size $touched] > 0} {
   detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
   puts "route: [drt::detailed_route_num_drvs] router violations after the ECO"
+
+  # Give each net that the reroute left over an antenna rule a diode and
+  # route again, because run 18's reroute left four.
+  for {set round 1} {$round <= 2} {incr round} {
+    set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
+    puts "eco: $antennas antenna violations after round [expr {$round - 1}]"
+    if {$antennas == 0} {
+      break
+    }
+    repair_antennas [lindex [split $tech(diode) /] 0] -iterations 1 -ratio_margin 10 -diode_only
+    global_connect
+    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
+    puts "route: [drt::detailed_route_num_drvs] router violations after antenna round $round"
+  }
   set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
   puts "eco: $antennas antenna violations"
 }
