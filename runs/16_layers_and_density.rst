@@ -296,6 +296,7 @@ Next steps
   in the ECO stage, so that the global-routing stage starts without weak
   gates on long nets.
 * Give the ECO stage's timing repair estimated parasitics on the nets that
-  it changes, and an antenna round after its reroute.
+  it changes. Its antenna rounds after the reroute (38a2ef3) have not run
+  in a full pass yet.
 * Keep each condition-mask byte's registers nearer to each other, so that
   their gated-clock leaf nets stay short.

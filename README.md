@@ -131,7 +131,10 @@ global routing, where hold repair is bounded to 0.5% of the instances a
 pass because each delay cell reroutes its nets. The ECO stage repairs
 transitions to 1.5 ns, timing and hold on the extracted routed database,
 and reroutes what it changed. Its timing repair does not yet see the effect
-of the buffers it adds (`eco_repair` in `signoff/pending`).
+of the buffers it adds (`eco_repair` in `signoff/pending`). Since run 18 the
+stage also gives the nets that its reroute leaves over the antenna ratio a
+diode and routes again, up to two rounds; no full run has taken that step
+yet.
 
 The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
 session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
