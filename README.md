@@ -24,7 +24,8 @@ and there are four antenna violations and one LVS short after the ECO
 stage's reroute. The picture is run 18's final database: SRAM rows along the
 north edge, receive pins on the south edge, the capture pipeline in strips at
 the west and east edges, Metal5 (red) over the logic and the few signal wires
-on TopMetal1 (blue). Open items are listed in `signoff/pending`.
+on TopMetal1 (blue). `runs/trg_placed.png` is run 18's placed database.
+Open items are listed in `signoff/pending`.
 
 ## Targets
 
