@@ -122,6 +122,15 @@ logic. The electrical report lists 22 slew misses, among them the SRAMs'
 the fanout limit of 8 (up to 20), where antenna repair hung diodes on long
 leaf nets.
 
+Its first detailed routing took about 90 minutes (eight iterations, 36,253
+violations after the first), against 37 at a density of 0.40, and its
+antenna rounds another 60 (74 nets, then 1, then none). The routed
+database read -0.885 ns setup (TNS -16.3) and -0.077 ns hold after
+extraction. The ECO stage, with the 1.5 ns transition limit of c2a714d,
+changed 669 cells (431 slew misses, 192 buffers, 160 hold buffers) and had
+1,697 nets to route again; that reroute had not ended after 40 minutes
+when the run was stopped, to give its cores to run 19.
+
 Run 18: placement density 0.40 (c498c1a)
 ----------------------------------------
 

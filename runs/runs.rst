@@ -171,7 +171,7 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
    * - 17
      - fa7a3db
      - 6
-     - signals to TopMetal1, density 0.50; routed, in the ECO stage when the records were written
+     - signals to TopMetal1, density 0.50; routed; stopped in the ECO stage's reroute of 1,697 nets
      - +0.586 (placement), +0.506 (clock tree), -0.498 (global routing), -0.885 (routed, extracted)
      - 0.0, 0.0, -16.0, -16.3
      - -0.210, +0.080, +0.018, -0.077
