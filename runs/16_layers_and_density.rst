@@ -124,7 +124,7 @@ leaf nets.
 
 Its first detailed routing took about 90 minutes (eight iterations, 36,253
 violations after the first), against 37 at a density of 0.40, and its
-antenna rounds another 60 (74 nets, then 1, then none). The routed
+two antenna rounds about 90 more (74 nets, then 1, then none). The routed
 database read -0.885 ns setup (TNS -16.3) and -0.077 ns hold after
 extraction. The ECO stage, with the 1.5 ns transition limit of c2a714d,
 changed 669 cells (431 slew misses, 192 buffers, 160 hold buffers) and had
