@@ -305,7 +305,33 @@ Next steps
   in the ECO stage, so that the global-routing stage starts without weak
   gates on long nets.
 * Give the ECO stage's timing repair estimated parasitics on the nets that
-  it changes. Its antenna rounds after the reroute (38a2ef3) have not run
-  in a full pass yet.
+  it changes.
 * Keep each condition-mask byte's registers nearer to each other, so that
   their gated-clock leaf nets stay short.
+
+Run 19: ECO antenna rounds (f82ecd7)
+------------------------------------
+
+Run 19 copied run 18's build folder through the route stage and ran the
+ECO stage again with the antenna rounds of 38a2ef3 (its checkout carries
+them as f82ecd7 on top of 19ef642, so make redid only the ECO stage and
+what follows), then GDS, views and the sign-off command. Sign-off's folder
+was emptied first, because the ECO stage reads sign-off's parasitics when
+they are newer than the routed database. The ECO repeated run 18's repair
+to the cell (242 cells, 603 nets), and its antenna round closed the rest:
+
+.. code-block:: text
+
+   eco: 4 antenna violations after round 0
+   [INFO GRT-0015] Inserted 7 diodes.
+   route: 0 router violations after antenna round 1
+   eco: 0 antenna violations after round 1
+   PASS  antenna
+   OPEN  slack   setup/func/slow_1p08V_125C: -0.42324 ns ... 78 of 14265 endpoints miss, by 17.72 ns in all
+   FAIL  lvs     1 shorts: _31536_ [_72123_/Y (1520.64, 251.37)] with _31537_ [_72124_/X (1522.80, 255.15)]
+
+Setup, clock slew and the electrical misses came out as in run 18 to within
+a picosecond. The LVS short is the same one, so it does not come from the
+antenna diodes; whether it is already on the routed database before the
+ECO stage was not checked. The project's own checks were not run on run
+19.

@@ -193,6 +193,19 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 789,438 (placement); 897,186 (sign-off)
      - 47.1% (placement), 50.7% (final)
 
+   * - 19
+     - fa7a3db
+     - 6
+     - run 18 through the route stage, then the ECO stage with antenna rounds, GDS, views and sign-off (SIGNOFF FAIL)
+     - -0.423 (sign-off)
+     - -17.72 (sign-off)
+     - sign-off passes
+     - 0
+     - 0 (router); sign-off: 1 LVS short, no antenna net
+     - as run 18
+     - as run 18
+     - as run 18
+
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,

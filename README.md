@@ -20,8 +20,9 @@ file's selects, a change made after the first freeze at b7afaa5 because run
 a clean checkout that went through to the final database, its GDS and
 views, the sign-off command and the project's own checks. Sign-off ends in
 SIGNOFF FAIL: setup misses by 0.424 ns on the sequencer's single-cycle step,
-and there are four antenna violations and one LVS short after the ECO
-stage's reroute. The picture is run 18's final database: SRAM rows along the
+and there is one LVS short. The four antenna violations that run 18's ECO
+reroute left were closed by the ECO stage's antenna rounds in run 19, which
+repeated the ECO stage and sign-off on run 18's routed database. The picture is run 18's final database: SRAM rows along the
 north edge, receive pins on the south edge, the capture pipeline in strips at
 the west and east edges, Metal5 (red) over the logic and the few signal wires
 on TopMetal1 (blue). `runs/trg_placed.png` is run 18's placed database.
@@ -60,8 +61,8 @@ is the earlier routed database.
 | RC correlation | 10% on 90% of nets over 100 um | 14.6% of 14,269 nets within 10%, median +15.4% | run 18, `scripts/rc_correlation.py` (by hand after the run) | not met |
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst -0.008 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[1]` to `register_write_q[1]`), 1 of 824 endpoints below 0; sign-off's own hold check reads +0.021 ns on the same path | run 18, `scripts/crossing_hold.py` (by hand after the run) | not met |
 | DRC | clean | no marker in the kit's main rule tables; the extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die (run 09) | run 18 | met for the main rules |
-| LVS | clean | one short between `_31536_` and `_31537_` at the inputs of `_72125_` | run 18 | not met |
-| Antennas | clean | 4 nets over the ratio after the ECO stage's reroute | run 18 | not met |
+| LVS | clean | one short between `_31536_` and `_31537_` at the inputs of `_72125_` | runs 18 and 19 | not met |
+| Antennas | clean | 4 nets over the ratio after the ECO stage's reroute (run 18); none with the ECO stage's antenna rounds | run 19, sign-off | met |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 18 sign-off; coverage and mutants on aea964d | met |
 
 ## Layout of the repository
@@ -134,8 +135,8 @@ transitions to 1.5 ns, timing and hold on the extracted routed database,
 and reroutes what it changed. Its timing repair does not yet see the effect
 of the buffers it adds (`eco_repair` in `signoff/pending`). Since run 18 the
 stage also gives the nets that its reroute leaves over the antenna ratio a
-diode and routes again, up to two rounds; no full run has taken that step
-yet.
+diode and routes again, up to two rounds; run 19 took that stage on run
+18's routed database, and sign-off then found no antenna violation.
 
 The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
 session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
