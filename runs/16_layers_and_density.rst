@@ -250,6 +250,11 @@ Run 18: sign-off and the project's checks
    FAIL  antenna 4 nets break an antenna rule: _14330_ on Metal4 (202.07), cond_mask[345] on Metal5 (276.86),
                  net20831 on Metal3 (244.82) and 1 more
    FAIL  lvs     1 shorts: _31536_ [_72123_/Y (1520.64, 251.37)] with _31537_ [_72124_/X (1522.80, 255.15)]
+   SIGNOFF FAIL trg (not signed off): 23 passed; failed: drc, lvs, record; open: slack, clocks, electrical
+
+The drc and record checks failed only on the checkout's older pending rows
+``trg:drc`` and ``trg:record``, which main no longer has; the main DRC rule
+tables gave no marker.
    PASS  ir      VSS 0.26042 %, VDD 0.153 %
    figures: synth_cells=48610 cell_area_um2=8.9719e+05 wire_length_um=5.2559e+06 power_mw=47.387
             setup_slack_ns=-0.42354 hold_slack_ns=0.021308
