@@ -107,27 +107,37 @@ $(BUILD)/5_route.odb: $(BUILD)/5_route.hash
 	@grep -E '^(route|flow):' $(BUILD)/5_route.log
 route: $(BUILD)/5_route.odb
 
-# parasitics of the routed database at the slow and fast corners
-$(BUILD)/5_route_slow.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
-	rm -f $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef
+# parasitics of a routed database at the slow and fast corners
+define extract_corners
+	rm -f $(BUILD)/$(1)_slow.spef $(BUILD)/$(1)_fast.spef
 	for corner in fast slow; do \
-	  EXTRACT_STAGE=5_route EXTRACT_OUT=$(BUILD)/5_route EXTRACT_CORNER=$$corner \
-	    $(OPENROAD_RUN) -log $(BUILD)/5_route_extract_$$corner.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/5_route_extract_$$corner.err \
-	    || { tail -20 $(BUILD)/5_route_extract_$$corner.log; cat $(BUILD)/5_route_extract_$$corner.err; exit 1; }; \
-	  grep -E '^(extract|timing):' $(BUILD)/5_route_extract_$$corner.log; \
+	  EXTRACT_STAGE=$(1) EXTRACT_OUT=$(BUILD)/$(1) EXTRACT_CORNER=$$corner \
+	    $(OPENROAD_RUN) -log $(BUILD)/$(1)_extract_$$corner.log flow/lib/extract.tcl > /dev/null 2> $(BUILD)/$(1)_extract_$$corner.err \
+	    || { tail -20 $(BUILD)/$(1)_extract_$$corner.log; cat $(BUILD)/$(1)_extract_$$corner.err; exit 1; }; \
+	  grep -E '^(extract|timing):' $(BUILD)/$(1)_extract_$$corner.log; \
 	done
+endef
+$(BUILD)/5_route_slow.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
+	$(call extract_corners,5_route)
 
-# The ECO stage repairs what the extracted routed database still misses and
-# writes the final database, netlist, DEF and picture. After a sign-off run,
-# 'make eco' repeats it on sign-off's own parasitics.
-$(BUILD)/6_final.hash: FORCE $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
+# The ECO stage repairs what the extracted routed database still misses, in
+# two rounds with an extraction between them, and writes the final
+# database, netlist, DEF and picture.
+$(BUILD)/6_eco.hash: FORCE $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
 	$(call input_hash,,$(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
+$(BUILD)/6_eco.odb: $(BUILD)/6_eco.hash
+	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/6_eco.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_eco.err || { tail -20 $(BUILD)/6_eco.log; cat $(BUILD)/6_eco.err; exit 1; }
+	@grep -E '^(eco|route|timing|flow):' $(BUILD)/6_eco.log
+$(BUILD)/6_eco_slow.spef: $(BUILD)/6_eco.odb flow/lib/extract.tcl
+	$(call extract_corners,6_eco)
+$(BUILD)/6_final.hash: FORCE $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef
+	$(call input_hash,,$(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
-	$(OPENROAD_RUN) -log $(BUILD)/6_final.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_final.err || { tail -20 $(BUILD)/6_final.log; cat $(BUILD)/6_final.err; exit 1; }
+	ECO_ROUND=2 $(OPENROAD_RUN) -log $(BUILD)/6_final.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_final.err || { tail -20 $(BUILD)/6_final.log; cat $(BUILD)/6_final.err; exit 1; }
 	@grep -E '^(eco|route|timing|flow):' $(BUILD)/6_final.log
 final: $(BUILD)/6_final.odb
 eco:
-	rm -f $(BUILD)/6_final.hash
+	rm -f $(BUILD)/6_eco.hash $(BUILD)/6_final.hash
 	$(MAKE) final
 
 # GDS by KLayout with the kit's layer map, cell and SRAM layouts

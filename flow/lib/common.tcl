@@ -90,7 +90,7 @@ proc read_flow_constraints {} {
 }
 
 # Open a stage's database with its libraries, constraints and settings.
-proc load_stage {odb} {
+proc load_stage {odb {transition_limit 1}} {
   read_libraries
   puts "flow: reading $odb"
   read_db $odb
@@ -101,6 +101,9 @@ proc load_stage {odb} {
   set_parasitics
   set_cell_limits
   set_layers
+  if {$transition_limit} {
+    set_max_transition $::block(max_transition) [current_design]
+  }
 }
 
 # Save a stage's database.

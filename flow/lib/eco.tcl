@@ -1,23 +1,25 @@
 # ECO stage
 source $::env(FLOW_LIB)/common.tcl
 
-set ::clock_tree_built 1
-load_stage $build/5_route.odb
-set top [ord::get_db_block]
+# The first round repairs the routed database with buffers and sizing. The
+# second repairs the first round's result by sizing alone, on a fresh
+# extraction, because the extracted parasitics of a net that a buffer splits
+# stay on one of its parts: in run 18 the gate in front of such a buffer
+# still read its whole net, and the buffers that repair put on the far parts
+# broke the capacitance limit unseen.
+set eco_round $::env(ECO_ROUND)
+set input [dict get {1 5_route 2 6_eco} $eco_round]
+set output [dict get {1 6_eco 2 6_final} $eco_round]
 
-# Read sign-off's parasitics when they were extracted after the routed
-# database was written, and the flow's own extraction otherwise.
-set signoff_spef build/signoff/$block(top)/parasitics
-foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
-  set spef $signoff_spef/$name.spef
-  if {![file exists $spef] || [file mtime $spef] < [file mtime $build/5_route.odb]} {
-    set spef $build/5_route_$corner.spef
-  }
-  puts "eco: reading $spef for the $corner corner"
-  read_spef -corner $corner $spef
+set ::clock_tree_built 1
+load_stage $build/$input.odb
+set top [ord::get_db_block]
+foreach corner {slow fast} {
+  puts "eco: reading $build/${input}_$corner.spef for the $corner corner"
+  read_spef -corner $corner $build/${input}_$corner.spef
 }
 report_parasitic_annotation
-report_stage_timing 6_eco_start
+report_stage_timing ${output}_start
 
 # block edits
 source flow/$block(top)/eco.tcl
@@ -43,20 +45,63 @@ proc net_pins {} {
   return $pins
 }
 
+# Give the driver of each slew or capacitance miss the next larger cell of
+# its kind, which leaves the extracted wires valid.
+proc size_electrical_violators {} {
+  global tech
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators -scenes slow
+  set text [sta::redirect_string_end]
+  set drivers {}
+  foreach line [split $text \n] {
+    set name [lindex $line 0]
+    if {[string first / $name] < 0 || [llength $line] < 4} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set cell [get_lib_cells -of_objects $inst]
+    set area [get_property $cell area]
+    set next ""
+    regsub {_[0-9]+$} [get_name $cell] {} family
+    foreach candidate [get_lib_cells -quiet */${family}_*] {
+      set candidate_name [get_name $candidate]
+      if {$candidate_name in $tech(dont_use) || ![sta::equiv_cells $cell $candidate]} continue
+      set candidate_area [get_property $candidate area]
+      if {$candidate_area > $area && ($next eq "" || $candidate_area < [get_property $next area])} {
+        set next $candidate
+      }
+    }
+    if {$next eq ""} {
+      puts "eco: no larger cell for $name ([get_name $cell])"
+      continue
+    }
+    replace_cell $inst [get_name $next]
+    incr sized
+  }
+  puts "eco: [dict size $drivers] drivers of electrical misses, $sized resized"
+}
+
 # Repair what is left with the routed wires of every untouched net kept.
 remove_fillers
 set places_before [instance_places]
 set pins_before [net_pins]
 global_route -start_incremental
-# Hold every net to a tighter transition than the kit's limit of 2.51 ns,
-# because timing repair does not rebuffer a weak gate on a long net: on run
-# 18's global-routing database it made no progress on paths through an
-# sg13g2_nand4_1 at 2.25 ns of slew, while this limit gave 50 buffers and 76
-# resized cells, after which timing repair reached +0.071 ns from -0.656 ns.
-set_max_transition $block(eco_max_transition) [current_design]
-repair_design -slew_margin 0 -cap_margin 0
-repair_timing -setup -hold -setup_margin $block(eco_setup_margin) -hold_margin $flow(hold_margin) \
-  -repair_tns 100 -max_utilization 60
+if {$eco_round == 1} {
+  repair_design -slew_margin 0 -cap_margin 0
+  repair_timing -setup -hold -setup_margin $block(eco_setup_margin) -hold_margin $flow(hold_margin) \
+    -repair_tns 100 -max_utilization 60
+} else {
+  repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100 -max_utilization 60 \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  size_electrical_violators
+  repair_timing -hold -hold_margin $flow(hold_margin) -max_utilization 60
+}
 
 # Let only new and resized cells move into legal places.
 set changed 0
@@ -86,7 +131,7 @@ for {set round 1} {$round <= 3} {incr round} {
       continue
     }
     insert_buffer -load_pins [list $pin] -buffer_cell $hold_cell \
-      -buffer_name eco_hold_${round}_$inserted -net_name eco_hold_net_${round}_$inserted
+      -buffer_name eco_hold_${eco_round}_${round}_$inserted -net_name eco_hold_net_${eco_round}_${round}_$inserted
     incr inserted
   }
   puts "eco: $inserted delay cells at hold misses in round $round"
@@ -131,23 +176,23 @@ global_route -end_incremental
 # iteration on one worker in the register file's area without converging.
 # Violations that remain stand in the sign-off's drc check.
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
+  detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
   puts "route: [drt::detailed_route_num_drvs] router violations after the ECO"
 
   # Give each net that the reroute left over an antenna rule a diode and
   # route again, because run 18's reroute left four.
   for {set round 1} {$round <= 2} {incr round} {
-    set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
+    set antennas [check_antennas -report_file $build/${output}_antennas.rpt]
     puts "eco: $antennas antenna violations after round [expr {$round - 1}]"
     if {$antennas == 0} {
       break
     }
     repair_antennas [lindex [split $tech(diode) /] 0] -iterations 1 -ratio_margin 10 -diode_only
     global_connect
-    detailed_route -output_drc $build/6_eco_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
+    detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
     puts "route: [drt::detailed_route_num_drvs] router violations after antenna round $round"
   }
-  set antennas [check_antennas -report_file $build/6_eco_antennas.rpt]
+  set antennas [check_antennas -report_file $build/${output}_antennas.rpt]
   puts "eco: $antennas antenna violations"
 }
 filler_placement $tech(fill_cells)
@@ -155,17 +200,18 @@ global_connect
 check_placement
 
 # Report timing with the parasitics read above, which leave the new nets
-# without wires. The extraction of the final database gives the figure.
-report_stage_timing 6_eco
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/6_eco_electrical.rpt
+# without wires. The extraction of the saved database gives the figure.
+report_stage_timing $output
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/${output}_electrical.rpt
+save_stage $output
+if {$eco_round == 1} {
+  exit
+}
 
-# final database, netlist and DEF
-save_stage 6_final
+# netlist, DEF and layout picture
 write_def $build/6_final.def
 write_verilog -remove_cells $tech(fill_cells) $build/6_final.v
 puts "flow: wrote $build/6_final.def and $build/6_final.v"
-
-# layout picture
 save_image -display_option {Rows/CoreSite false} -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} -resolution 2 $build/6_final.png
 puts "flow: wrote $build/6_final.png"

@@ -2,7 +2,9 @@
 source $::env(FLOW_LIB)/common.tcl
 source $::env(FLOW_LIB)/scan.tcl
 
-load_stage $build/2_floorplan.odb
+# Leave the flow's transition limit out of timing-driven placement, whose
+# net weights it would change. It was judged from placement repair on.
+load_stage $build/2_floorplan.odb 0
 
 # Place with nominal wire capacitance at the slow corner, because with the
 # slow-corner scaling the timing-driven placement diverged in the east

@@ -17,6 +17,14 @@ set block(threads) 8
 set block(place_density) 0.40
 set block(setup_margin) 0.6
 
+# Hold every net to a tighter transition than the kit's 2.51 ns from
+# placement on, because timing repair does not rebuffer a weak gate on a
+# long net. Run 18's worst routed paths ran through an sg13g2_nand4_1 at
+# 2.89 ns and an sg13g2_nand3_1 at 1.22 ns of slew. On its global-routing
+# database this limit gave 50 buffers and 76 resized cells, after which
+# timing repair reached +0.071 ns from -0.656 ns.
+set block(max_transition) 1.5
+
 # scan chains by clock port, and the ports that feed synchronizers
 set block(scan_chains) {{core_clk 8} {axi_clk 1} {trace_clk 1}}
 set block(first_stage_ports) {core_rst_n axi_rst_n trace_rst_n}
