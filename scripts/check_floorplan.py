@@ -57,14 +57,40 @@ def driver(net):
     return None
 
 
+def repair_cell(inst):
+    name = inst.getMaster().getName()
+    return "_buf_" in name or "dlygate" in name
+
+
+def past_repair_cells(nets, forward):
+    """The nets reached through the buffers and delay cells that repair adds, the given ones included."""
+    found, ids, pending = [], set(), list(nets)
+    while pending:
+        net = pending.pop()
+        if net is None or net.getId() in ids:
+            continue
+        ids.add(net.getId())
+        found.append(net)
+        for iterm in net.getITerms():
+            if iterm.getSigType() != "SIGNAL" or iterm.isOutputSignal() == forward or not repair_cell(iterm.getInst()):
+                continue
+            for term in iterm.getInst().getITerms():
+                if term.getSigType() == "SIGNAL" and term.isOutputSignal() == forward and term.getNet():
+                    pending.append(term.getNet())
+    return found
+
+
 def port_registers(bterm):
-    """Nearest flops that an input reaches, or that reach an output, through at most six gates."""
+    """Nearest flops that an input reaches, or that reach an output, through at most six gates.
+
+    Buffers and delay cells are passed without counting them as gates.
+    """
     forward = bterm.getIoType() == "INPUT"
     nets = [bterm.getNet()]
     seen = set()
     for _ in range(7):
         found, following = set(), []
-        for net in nets:
+        for net in past_repair_cells(nets, forward):
             if net is None or net.getId() in seen:
                 continue
             seen.add(net.getId())
@@ -283,11 +309,6 @@ check("port registers", worst[0] < PORT_DISTANCE_LIMIT and not missing,
       f"(longest {worst[0]:.1f} um, {worst[1]}; {len(missing)} ports without one{': ' + ' '.join(missing) if missing else ''})")
 
 # scan chains, followed through the buffers that repair adds
-def is_buffer(inst):
-    name = inst.getMaster().getName()
-    return "_buf_" in name or "dlygate" in name
-
-
 def through_buffers(net):
     """The nets that a net reaches through buffers, itself included."""
     found, pending = [], [net]
@@ -296,7 +317,7 @@ def through_buffers(net):
         found.append(current)
         for iterm in current.getITerms():
             inst = iterm.getInst()
-            if iterm.isInputSignal() and is_buffer(inst):
+            if iterm.isInputSignal() and repair_cell(inst):
                 output = [t for t in inst.getITerms() if t.isOutputSignal() and t.getNet() is not None]
                 pending += [t.getNet() for t in output]
     return found
