@@ -13,6 +13,20 @@ filler_placement $tech(fill_cells)
 check_placement
 global_connect
 
+# Keep cuts of different nets at least 0.23 um apart on Via1 to Via4, and
+# leave the kit's 0.22 um for cuts of one net. The Magic reading of the kit
+# closes gaps of up to 0.22 um between cuts into one contact, so two pin
+# vias of sg13g2_nor3_1 at exactly 0.22 um read as a short in the sign-off
+# LVS of runs 18 and 19. The rules stay in the routed database for the ECO.
+foreach name {Via1 Via2 Via3 Via4} {
+  set layer [[[ord::get_db] getTech] findLayer $name]
+  set rule [odb::dbTechLayerSpacingRule_create $layer]
+  $rule setSpacing [ord::microns_to_dbu 0.23]
+  set rule [odb::dbTechLayerSpacingRule_create $layer]
+  $rule setSpacing [ord::microns_to_dbu 0.22]
+  $rule setCutSameNet 1
+}
+
 # Route the signals and report what the router could not clear.
 proc route_in_detail {} {
   global build
