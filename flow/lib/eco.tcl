@@ -45,10 +45,12 @@ proc net_pins {} {
   return $pins
 }
 
-# Give the driver of each slew or capacitance miss the next larger cell of
-# its kind, which leaves the extracted wires valid.
+# Give the driver of each slew or capacitance miss, and of each macro input
+# over the block's margin, the next larger cell of its kind, which leaves
+# the extracted wires valid. A driver without one gets a buffer beside it,
+# whose wires the extraction then no longer describes exactly.
 proc size_electrical_violators {} {
-  global tech
+  global tech block
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -violators -scenes slow
   set text [sta::redirect_string_end]
@@ -62,7 +64,21 @@ proc size_electrical_violators {} {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [get_property $pin slew_max]
+      if {$slew ne "" && $slew > $block(macro_input_slew)} {
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+          dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+      }
+    }
+  }
   set sized 0
+  set buffered 0
   foreach name [dict keys $drivers] {
     set inst [get_cells $name]
     set cell [get_lib_cells -of_objects $inst]
@@ -77,14 +93,22 @@ proc size_electrical_violators {} {
         set next $candidate
       }
     }
-    if {$next eq ""} {
-      puts "eco: no larger cell for $name ([get_name $cell])"
+    if {$next ne ""} {
+      replace_cell $inst [get_name $next]
+      incr sized
       continue
     }
-    replace_cell $inst [get_name $next]
-    incr sized
+
+    # buffer the output next to a driver that has no larger cell
+    set db_inst [sta::sta_to_db_inst $inst]
+    lassign [$db_inst getLocation] x y
+    set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
+    insert_buffer -net $net -buffer_cell $block(eco_drive_buffer) \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+    incr buffered
   }
-  puts "eco: [dict size $drivers] drivers of electrical misses, $sized resized"
+  puts "eco: [dict size $drivers] drivers of electrical misses, $sized resized, $buffered buffered"
 }
 
 # Repair what is left with the routed wires of every untouched net kept.

@@ -4,6 +4,15 @@
 # sign-off's extraction
 set block(eco_setup_margin) 0.05
 
+# Resize the driver of an SRAM input above 0.535 ns in the second round,
+# 10% under the SRAM's limit of 0.595 ns, because on run 19's final
+# database sign-off's extraction read 0.617 ns at lane 1's A_ADDR[5] where
+# the flow's own extraction found no miss.
+set block(macro_input_slew) 0.535
+
+# buffer beside a driver that has no larger cell
+set block(eco_drive_buffer) sg13g2_buf_4
+
 # delay cell for the hold misses that timing repair leaves
 set block(eco_hold_cell) sg13g2_dlygate4sd3_1
 
