@@ -45,6 +45,49 @@ proc net_pins {} {
   return $pins
 }
 
+# Return the next larger cell of a cell's kind, or nothing.
+proc larger_cell {cell} {
+  global tech
+  set area [get_property $cell area]
+  set next ""
+  regsub {_[0-9]+$} [get_name $cell] {} family
+  foreach candidate [get_lib_cells -quiet */${family}_*] {
+    if {[get_name $candidate] in $tech(dont_use) || ![sta::equiv_cells $cell $candidate]} continue
+    set candidate_area [get_property $candidate area]
+    if {$candidate_area > $area && ($next eq "" || $candidate_area < [get_property $next area])} {
+      set next $candidate
+    }
+  }
+  return $next
+}
+
+# Give the tree buffer that drives each register clock pin over the block's
+# clock slew the next larger cell of its kind.
+proc size_clock_drivers {} {
+  global tech block
+  set drivers {}
+  foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $block(clock_slew)} continue
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      if {[get_name [get_lib_cells -of_objects $inst]] in $tech(cts_buffers)} {
+        dict set drivers [get_full_name $inst] 1
+      }
+    }
+  }
+  set sized 0
+  foreach name [dict keys $drivers] {
+    set inst [get_cells $name]
+    set next [larger_cell [get_lib_cells -of_objects $inst]]
+    if {$next ne ""} {
+      replace_cell $inst [get_name $next]
+      incr sized
+    }
+  }
+  puts "eco: [dict size $drivers] tree buffers over $block(clock_slew) ns of clock slew, $sized resized"
+}
+
 # Give the driver of each slew or capacitance miss, and of each macro input
 # over the block's margin, the next larger cell of its kind, which leaves
 # the extracted wires valid. A driver without one gets a buffer beside it,
@@ -81,18 +124,7 @@ proc size_electrical_violators {} {
   set buffered 0
   foreach name [dict keys $drivers] {
     set inst [get_cells $name]
-    set cell [get_lib_cells -of_objects $inst]
-    set area [get_property $cell area]
-    set next ""
-    regsub {_[0-9]+$} [get_name $cell] {} family
-    foreach candidate [get_lib_cells -quiet */${family}_*] {
-      set candidate_name [get_name $candidate]
-      if {$candidate_name in $tech(dont_use) || ![sta::equiv_cells $cell $candidate]} continue
-      set candidate_area [get_property $candidate area]
-      if {$candidate_area > $area && ($next eq "" || $candidate_area < [get_property $next area])} {
-        set next $candidate
-      }
-    }
+    set next [larger_cell [get_lib_cells -of_objects $inst]]
     if {$next ne ""} {
       replace_cell $inst [get_name $next]
       incr sized
@@ -124,6 +156,7 @@ if {$eco_round == 1} {
   repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100 -max_utilization 60 \
     -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
   size_electrical_violators
+  size_clock_drivers
   repair_timing -hold -hold_margin $flow(hold_margin) -max_utilization 60
 }
 

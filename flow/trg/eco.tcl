@@ -10,6 +10,12 @@ set block(eco_setup_margin) 0.05
 # the flow's own extraction found no miss.
 set block(macro_input_slew) 0.535
 
+# Resize the tree buffer of any register clock pin above 0.18 ns at the slow
+# corner in the second round. Sign-off's limit is 150 ps at the typical
+# corner, and on run 19's final database the pins over it read 1.36 to
+# 1.52 times as much at the slow corner (cond_mask[197]: 263 and 358 ps).
+set block(clock_slew) 0.18
+
 # buffer beside a driver that has no larger cell
 set block(eco_drive_buffer) sg13g2_buf_4
 
