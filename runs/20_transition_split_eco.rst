@@ -1,0 +1,162 @@
+Run 20: transition limit, clock leaf split and a two-round ECO
+==============================================================
+
+Run 18 ended sign-off at -0.424 ns of setup, 262.8 ps of clock slew and
+three electrical misses. Reading its reports gave three causes, and each
+fix was tried on run 18's or run 19's databases before it went into run 20.
+
+Causes
+------
+
+The worst routed path of run 18 (flow extraction, slow corner) ran through
+two weak gates on long nets that no stage had rebuffered, because the kit's
+transition limit of 2.51 ns let them stand and timing repair does not
+rebuffer such a gate:
+
+.. code-block:: text
+
+   1    0.16    2.89    2.32    5.88 v _55666_/Y (sg13g2_nand4_1)
+   1    0.09    1.22    1.07    7.79 v _55674_/Y (sg13g2_nand3_1)
+                                -1.22   slack (VIOLATED)
+
+On run 19's final database, sign-off's worst path still carried an
+``sg13g2_buf_1`` that the ECO stage's electrical repair had put on 156 fF
+(``fanout20897``, 0.99 ns of slew, 0.92 ns of delay). The ECO stage read
+extracted parasitics, which stay on one part of a net that a buffer splits,
+so its repair judged the new buffers without their wires.
+
+The clock pins over 150 ps at the typical corner all sat on gated leaf nets
+of the register file that the tree builder had left long. An OpenROAD
+script on run 19's final database with sign-off's typical parasitics listed
+them:
+
+.. code-block:: text
+
+   net clknet_1_1_0_...gen_mask_byte[3].gated_clk driver sg13g2_buf_8 sinks 4
+       x 1513.4-1923.3 y 417.9-682.5            (cond_mask[197]: 262.8 ps)
+   net clknet_1_1_1_...gen_counter[1].source_clk driver sg13g2_buf_8 sinks 20
+       x 1136.3-2096.8 y 496.8-549.9            (counter_source[12]: 219.3 ps)
+
+Trials
+------
+
+Trials 1 to 3 started from run 18's global placement or placement at 4
+threads, with the trial settings read from the environment in a scratch
+copy of the flow. Each ran placement repair, the clock tree and the
+global-routing stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement WNS (ns)
+     - Clock tree WNS (ns)
+     - Mean ``core_clk`` latency, slow (ns)
+     - First global routing WNS (ns)
+     - Global routing WNS (ns)
+     - Overflow
+   * - run 18 (kit limits, buffers every 100 um)
+     - -0.052
+     - -0.288
+     - 2.450
+     - -0.950
+     - -0.656
+     - 0
+   * - 1: buffers every 200 um
+     - -0.052 (run 18's)
+     - -0.325
+     - 2.074
+     - -0.811
+     - +0.239
+     - 0
+   * - 2: 1.5 ns transition limit from placement
+     - +0.455
+     - +0.543
+     - 2.450
+     - -0.307
+     - +0.251
+     - 0
+   * - 3: both
+     - +0.455
+     - +0.508
+     - 2.074
+     - -0.260
+     - +0.256
+     - 0
+
+The limit is kept. The 200 um spacing lowered the latency without gaining
+slack at global routing, and the split below then needed 1,588 buffers on
+646 leaf nets of trial 3's tree, against 400 on 182 nets of run 18's tree,
+because with fewer buffers the gated branches keep longer leaf wires. It
+was left at 100 um.
+
+The clock split groups the registers of each leaf net whose slowest clock
+pin reads over 0.15 ns at the slow corner (placement parasitics) into
+groups of at most 100 um and gives each group away from the driver an
+``sg13g2_buf_4``. On run 18's clock-tree database:
+
+.. code-block:: text
+
+   before: 0.322914 counter_source[16]$_DFF_PN0_/CLK
+   clock: 182 clock leaf nets over 0.15 ns split by 400 sg13g2_buf_4
+   after: 0.157900 gen_lane[7].u_reply_lane.overrun$_DFF_PN0_/CLK
+
+The ECO stage now runs in two rounds with the flow's extraction between
+them. The first repairs as before; the second resizes cells only, which
+leaves every extracted wire valid, then gives each slew or capacitance miss
+the next larger cell of its kind and repairs hold. The second round alone,
+on run 19's final database and its extraction (4 threads):
+
+.. code-block:: text
+
+   timing: 6_final_start setup WNS -0.564 ns TNS -29.0 ns (slow), hold WNS -0.008 ns (fast)
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -0.564 |     -108.0 |      -29.0 |     84 | timer_value\[36\]$_DFFE_PN0N_/D
+    final |       0 |      36 |        0 |      0 |     0 |    +0.0% |    0.030 |     -104.0 |        0.0 |      1 | timer_value\[36\]$_DFFE_PN0N_/D
+   eco: 21 drivers of electrical misses, 13 resized
+   eco: 51 cells added or resized
+   eco: 135 nets to route again
+
+Eight of the 21 drivers (``sg13g2_nand4_1``, ``sg13g2_a221oi_1`` and
+others) have no larger cell in the kit; their nets break the flow's 1.5 ns
+limit, not the kit's. The round then routed 135 nets to no router violation,
+and its own timing read +0.030 ns setup and +0.080 ns hold. Sign-off's
+``parasitics``, ``slack`` and ``electrical`` checks on that database
+(``--only``, run by hand) read:
+
+.. code-block:: text
+
+   figures: period_ns=8.533 setup_slack_ns=0.14322 hold_slack_ns=0.10093
+   slew/func/slow_1p08V_125C fail 1 pins over; worst gen_lane[1].u_reply_lane.u_ram.u_sram/A_ADDR[5] 0.6173 ns (at most 0.5952)
+
+So run 19's layout met setup and hold at sign-off after 51 resized cells,
+and the two capacitance misses of its ECO buffers were gone. The SRAM
+address pin stayed 22 ps over its limit. The flow's extraction read 0.619
+ns there too, but the driver is an ``sg13g2_o21ai_1``, which has no larger
+cell, so the round left it. The second round now also takes the driver of
+every SRAM input above 0.535 ns (10% under the limit) and puts an
+``sg13g2_buf_4`` beside each driver that has no larger cell. The sizing
+step alone on the same database and extraction:
+
+.. code-block:: text
+
+   A_ADDR5 slew 0.619339
+   eco: 26 drivers of electrical misses, 14 resized, 12 buffered
+   A_ADDR5 slew after 0.086596
+
+Run 20
+------
+
+Run 20 is ``make signoff`` in a clean checkout of 8143cb9, 8 threads. Its
+checkout was fast-forwarded to 3cda28c (the router's cut spacing) during
+the clock tree, and to cf8e34a (the second round's SRAM-input margin and
+drive buffers) and 43c40a9 (its clock-buffer sizing) during detailed
+routing. None of these commits changes an input of a stage that had
+started, and each stage is redone only when the content of its inputs
+changes, so a clean run of 43c40a9 gives every stage the same inputs.
+
+The clock-buffer sizing of the second round, alone on run 19's final
+database with the flow's extraction, resized 21 tree buffers and took
+``cond_mask[197]`` from 0.358 to 0.285 ns at the slow corner; its 400 um
+leaf net is what the clock stage's split now breaks up. With the split, run
+20's clock-tree database reads a worst clock-pin slew of 113 ps at the
+typical corner with placement parasitics, against 186 ps on run 18's.

@@ -103,7 +103,8 @@ floorplan rules of `scripts/check_floorplan.py`), and
 
 Each stage saves a database under `build/trg/` and is redone only when the
 content of its inputs changes: `make synth`, `floorplan`, `global_place`,
-`place`, `cts`, `global_route`, `route`, `final` (the scripted ECO stage),
+`place`, `cts`, `global_route`, `route`, `final` (the scripted ECO stage, in
+two rounds),
 `gds` and `views` (LEF, Liberty for each corner, netlist, SPEF and SDC).
 `make signoff` rebuilds everything from a clean build, runs
 `signoff run signoff/trg.toml` and then the project's own checks: the scan
@@ -130,13 +131,26 @@ The outline is frozen at 2201.28 x 1375.92 um of core (die 2208.96 x
 
 The flow repairs setup and hold after placement, after the clock tree and at
 global routing, where hold repair is bounded to 0.5% of the instances a
-pass because each delay cell reroutes its nets. The ECO stage repairs
-transitions to 1.5 ns, timing and hold on the extracted routed database,
-and reroutes what it changed. Its timing repair does not yet see the effect
-of the buffers it adds (`eco_repair` in `signoff/pending`). Since run 18 the
-stage also gives the nets that its reroute leaves over the antenna ratio a
-diode and routes again, up to two rounds; run 19 took that stage on run
-18's routed database, and sign-off then found no antenna violation.
+pass because each delay cell reroutes its nets. From placement repair on,
+every stage holds nets to 1.5 ns of transition, tighter than the kit's
+2.51 ns, because timing repair does not rebuffer a weak gate on a long net.
+After the clock tree, each leaf net whose registers see more than 0.15 ns
+of clock slew at the slow corner is split into groups of at most 100 um with
+a buffer each. The detailed router keeps cuts of different nets 0.23 um
+apart on Via1 to Via4, 10 nm over the kit's spacing, because the kit's Magic
+reading merges cuts at exactly 0.22 um into one contact, which was the LVS
+short of runs 18 and 19.
+
+The ECO stage works in two rounds with the flow's extraction between them
+(`6_eco`, then `6_final`). The first repairs transitions, setup and hold on
+the extracted routed database and reroutes what it changed, then gives the
+nets that the reroute leaves over the antenna ratio a diode and routes
+again, up to two rounds. The second round resizes cells only, which leaves
+every extracted wire valid, gives each remaining slew or capacitance miss
+the next larger cell of its kind, repairs hold, and reroutes. Timing
+repair on extracted parasitics does not see the wires of a net that a
+buffer splits, which is why the second round adds no buffer for setup
+(`runs/20_transition_split_eco.rst`).
 
 The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
 session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
