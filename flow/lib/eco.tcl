@@ -1,12 +1,16 @@
 # ECO stage
 source $::env(FLOW_LIB)/common.tcl
 
-# The first round repairs the routed database with buffers and sizing. The
-# second repairs the first round's result by sizing alone, on a fresh
-# extraction, because the extracted parasitics of a net that a buffer splits
-# stay on one of its parts: in run 18 the gate in front of such a buffer
-# still read its whole net, and the buffers that repair put on the far parts
-# broke the capacitance limit unseen.
+# Each round resizes cells for setup, slew, capacitance and clock slew, adds
+# buffers only beside drivers without a larger cell and for hold, and
+# reroutes what it changed. The second round repeats the first on a fresh
+# extraction. Setup repair adds no buffer, because the extracted parasitics
+# of a net that a buffer splits stay on one of its parts: in run 18 the gate
+# in front of such a buffer still read its whole net, and the buffers that
+# repair put on the far parts broke the capacitance limit unseen. In run 20
+# a first round with buffering changed 105 cells on a routed database at
+# -0.020 ns, and the reroute of its 304 nets spent over 26 minutes on one
+# worker in its fifth iteration.
 set eco_round $::env(ECO_ROUND)
 set input [dict get {1 5_route 2 6_eco} $eco_round]
 set output [dict get {1 6_eco 2 6_final} $eco_round]
@@ -137,7 +141,7 @@ proc size_electrical_violators {} {
     set net [get_nets -of_objects [get_pins -of_objects $inst -filter "direction==output"]]
     insert_buffer -net $net -buffer_cell $block(eco_drive_buffer) \
       -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_drive_$buffered -net_name eco_drive_net_$buffered
+      -buffer_name eco_drive_${::eco_round}_$buffered -net_name eco_drive_net_${::eco_round}_$buffered
     incr buffered
   }
   puts "eco: [dict size $drivers] drivers of electrical misses, $sized resized, $buffered buffered"
@@ -148,17 +152,11 @@ remove_fillers
 set places_before [instance_places]
 set pins_before [net_pins]
 global_route -start_incremental
-if {$eco_round == 1} {
-  repair_design -slew_margin 0 -cap_margin 0
-  repair_timing -setup -hold -setup_margin $block(eco_setup_margin) -hold_margin $flow(hold_margin) \
-    -repair_tns 100 -max_utilization 60
-} else {
-  repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100 -max_utilization 60 \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-  size_electrical_violators
-  size_clock_drivers
-  repair_timing -hold -hold_margin $flow(hold_margin) -max_utilization 60
-}
+repair_timing -setup -setup_margin $block(eco_setup_margin) -repair_tns 100 -max_utilization 60 \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+size_electrical_violators
+size_clock_drivers
+repair_timing -hold -hold_margin $flow(hold_margin) -max_utilization 60
 
 # Let only new and resized cells move into legal places.
 set changed 0
