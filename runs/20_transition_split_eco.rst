@@ -160,3 +160,128 @@ database with the flow's extraction, resized 21 tree buffers and took
 leaf net is what the clock stage's split now breaks up. With the split, run
 20's clock-tree database reads a worst clock-pin slew of 113 ps at the
 typical corner with placement parasitics, against 186 ps on run 18's.
+
+Stages up to the routed database (8 threads):
+
+.. code-block:: text
+
+   cells: 47590 placed cells (no fill, decap or tap), 7957 of them buffers
+   timing: 3_place setup WNS 0.455 ns TNS 0.0 ns (slow), hold WNS -0.211 ns (fast)
+   clock: 676 clock leaf nets over 0.15 ns split by 1665 sg13g2_buf_4
+   timing: 4_cts setup WNS 0.424 ns TNS 0.0 ns (slow), hold WNS 0.080 ns (fast)
+   route: global route overflow 0
+   timing: 5_1_grt_initial setup WNS -1.119 ns TNS -7.5 ns (slow), hold WNS -0.053 ns (fast)
+   timing: 5_1_grt setup WNS 0.217 ns TNS 0.0 ns (slow), hold WNS 0.036 ns (fast)
+   route: 0 router violations
+   route: 48 antenna violations after round 0
+   route: 0 antenna violations after round 2
+   timing: 5_route_extracted setup WNS -0.020 ns TNS -0.0 ns (slow), hold WNS -0.022 ns (fast)
+
+Synthesis to the clock tree took 20 minutes, global routing 8, and the
+route stage 94, of which the first detailed routing took about 62 minutes
+and the two antenna rounds about 31. The clock
+split took 1,665 buffers on 676 leaf nets, four times as many as on run
+18's tree, which is not explained yet; the trial had measured the slew on
+run 18's repaired tree, the stage measures it before repair. The routed
+database read -0.020 ns on the flow's extraction, against -1.220 ns in run
+18.
+
+The ECO stage's first round, still with buffering repair, changed 105 cells
+and rerouted 304 nets. Its detailed reroute went from 2,841 violations
+through 328, 274 and 55 and then spent over 26 minutes on one worker in
+its fifth iteration, so the run was stopped there. Both rounds now resize
+cells only for setup (e0ec4ce), and the run was resumed at the ECO stage in
+the same checkout, with the steps of ``make signoff`` after its clean step
+(``make gds views power_sources``, the sign-off command with ``--record``
+and the project's checks). The earlier stages' inputs were unchanged, and
+make reused their databases.
+
+Resumed at e0ec4ce, the ECO stage and sign-off read:
+
+.. code-block:: text
+
+   timing: 6_eco_start setup WNS -0.020 ns TNS -0.0 ns (slow), hold WNS -0.022 ns (fast)
+   eco: 40 drivers of electrical misses, 37 resized, 3 buffered
+   eco: 3 tree buffers over 0.18 ns of clock slew, 3 resized
+   eco: 95 cells added or resized
+   eco: 288 nets to route again
+   route: 0 router violations after the ECO
+   eco: 0 antenna violations after round 1
+   timing: 6_final_start setup WNS 0.172 ns TNS 0.0 ns (slow), hold WNS 0.071 ns (fast)
+   eco: 3 drivers of electrical misses, 3 resized, 0 buffered
+   eco: 3 cells added or resized
+   eco: 14 nets to route again
+   figures: ... setup_slack_ns=0.32451 hold_slack_ns=0.095681 ...
+   slack setup/func/slow_1p08V_125C pass 0.32451 ns (at least 0), cond_mask[583]$_DFF_PN0_/Q to timer_value[36]$_DFFE_PN0N_/D
+   electrical slew/func/slow_1p08V_125C pass 0 pins over; worst gen_lane[4].u_reply_lane.u_ram.u_sram/A_ADDR[5] 0.504 ns (at most 0.5952)
+   fail slew/func/typ_1p20V_25C: 183.91 ps (at most 150), cond_mask[197]$_DFF_PN0_/CLK; 1 of 6596 pins over
+   SIGNOFF FAIL trg (not signed off): 24 passed; failed: lvs, slack, electrical; open: clocks; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The first round took 30 minutes, of which the reroute of 288 nets took
+about 15 (2,118, 262, 269, 13 and then no violation), and the second 7.
+Sign-off failed lvs, slack and electrical only because their pending rows
+had nothing left to list: LVS is clean, the router having kept the two
+cuts of runs 18 and 19 apart, and setup, hold, slew and capacitance pass
+in both modes at every corner. The rows are removed.
+
+One clock pin stays over the slew limit. Its leaf net, driven by
+``clkbuf_1_1_0_...gen_mask_byte[3].gated_clk`` (an ``sg13g2_buf_8`` that
+the first round made an ``sg13g2_buf_16``), spans 422 um with its ten
+sinks. The clock stage's split did not take it, because with placement
+parasitics its slowest pin read under 0.15 ns; the routed wire reads much
+more. The clock stage's worst pin at the typical corner was 113 ps with
+placement parasitics and 184 ps after routing. Untried next step: split on
+the span of a leaf net as well as on its estimated slew.
+
+The project's checks on run 20:
+
+.. code-block:: text
+
+   scan_shift: PASS
+   xcheck: PASS (RTL and synthesized netlist)
+   check_floorplan: PASS utilization 51.7% on the final database (48% to 52%)
+   check_floorplan: PASS port registers (longest 60.6 um, cap_out_data[23] to cap_out_data\[23\]$_DFF_PN0_; 0 ports without one)
+   check_floorplan: all passed
+   stage_wns: 3_place: setup WNS 0.455 ns, at least 0.60 ns, fail (build/trg/3_place.log)
+   stage_wns: 4_cts: setup WNS 0.424 ns, at least 0.35 ns, pass (build/trg/4_cts.log)
+   stage_wns: 5_1_grt: setup WNS 0.217 ns, at least 0.15 ns, pass (build/trg/5_1_grt.log)
+   stage_wns: signoff: setup WNS 0.325 ns, at least 0.00 ns, pass (build/signoff/trg/report.json)
+   rc_correlation: median error +13.4%, mean +27.0%, largest +932.7%
+   rc_correlation: 2127 of 15050 nets (14.1%) within 10%, at least 90% needed
+   current_density: PASS (worst 35.0%, VSS Metal1)
+   crossing_hold: fast axi_clk to core_clk: 781 endpoints, worst hold slack +0.084 ns (req_valid$_SDFFE_PN0P_/Q to u_register_file.request_low_seen$_DFFE_PN0N_/D), 0 below 0.08 ns
+   crossing_hold: PASS
+
+``scan_shift`` and ``xcheck`` ran once by hand while the views were
+written and again in the resumed steps; both passes gave PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 20
+   * - Setup WNS after placement, clock tree, global routing (ns)
+     - -0.052, -0.288, -0.656
+     - +0.455, +0.424, +0.217
+   * - Setup WNS, routed database, flow extraction (ns)
+     - -1.220
+     - -0.020
+   * - Sign-off setup / hold (ns)
+     - -0.424 / +0.021
+     - +0.325 / +0.096
+   * - Clock-slew misses (typical corner)
+     - 12 pins, 262.8 ps
+     - 1 pin, 183.9 ps
+   * - Electrical misses
+     - 1 slew, 2 capacitance
+     - none
+   * - LVS
+     - 1 short
+     - clean
+   * - Cell area at sign-off (um2)
+     - 897,186
+     - 927,620
+   * - Final utilization
+     - 50.7%
+     - 51.7%

@@ -206,9 +206,22 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - as run 18
      - as run 18
 
+   * - 20
+     - fa7a3db
+     - 6
+     - transition limit, clock leaf split, two sizing ECO rounds; final database, GDS, views and sign-off (SIGNOFF FAIL on three stale pending rows; clock slew open)
+     - +0.455 (placement), +0.424 (clock tree), +0.217 (global routing), -0.020 (routed, extracted), +0.172 (final, extracted), +0.325 (sign-off)
+     - 0.0 at every stage but routed (-0.0)
+     - -0.211, +0.080, +0.036, -0.022, +0.071, +0.096 (sign-off)
+     - 0
+     - 0 (router); sign-off: DRC main rules clean, LVS clean, no antenna net
+     - 47,590 (placement)
+     - 795,320 (placement); 927,620 (sign-off)
+     - 47.3% (placement), 51.7% (final)
+
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,
 ``08_first_full_pass.rst``, ``09_gate_roots.rst``,
 ``11_wire_capacitance.rst``, ``12_scaled_repair.rst``,
-``16_layers_and_density.rst``.
+``16_layers_and_density.rst``, ``20_transition_split_eco.rst``.
