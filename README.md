@@ -142,15 +142,15 @@ reading merges cuts at exactly 0.22 um into one contact, which was the LVS
 short of runs 18 and 19.
 
 The ECO stage works in two rounds with the flow's extraction between them
-(`6_eco`, then `6_final`). The first repairs transitions, setup and hold on
-the extracted routed database and reroutes what it changed, then gives the
-nets that the reroute leaves over the antenna ratio a diode and routes
-again, up to two rounds. The second round resizes cells only, which leaves
-every extracted wire valid, gives each remaining slew or capacitance miss
-the next larger cell of its kind, repairs hold, and reroutes. Timing
-repair on extracted parasitics does not see the wires of a net that a
-buffer splits, which is why the second round adds no buffer for setup
-(`runs/20_transition_split_eco.rst`).
+(`6_eco`, then `6_final`). Each round repairs setup by resizing cells only,
+which leaves every extracted wire valid, gives the driver of each slew or
+capacitance miss, of each SRAM input over 0.535 ns and of each clock pin
+over 0.18 ns (slow corner) the next larger cell of its kind, with a buffer
+beside a driver that has none, and repairs hold. It then reroutes what it
+changed and gives the nets that the reroute leaves over the antenna ratio a
+diode, up to two rounds. Setup repair adds no buffer, because timing repair
+on extracted parasitics does not see the wires of a net that a buffer
+splits (`runs/20_transition_split_eco.rst`).
 
 The flow's extraction uses the kit's OpenRCX pattern rules, one corner a
 session, and scales their capacitance by 1.12 at the slow corner and 0.88 at
