@@ -285,3 +285,18 @@ written and again in the resumed steps; both passes gave PASS.
    * - Final utilization
      - 50.7%
      - 51.7%
+
+With the stale rows removed (cafd6f4), sign-off's ``parasitics``,
+``slack``, ``electrical``, ``clocks`` and ``lvs`` checks were run again
+on run 20's final database (``--only``, by hand):
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed, 198 s
+   PASS  slack        39 of 39 items passed, 206 s
+   OPEN  clocks       20 of 22 items passed, 423 s
+   SIGNOFF PARTIAL trg (not signed off): 4 passed; open: clocks; not run: ...
+
+The other checks were not run again; in run 20 they passed or were not
+applicable. A whole run with the present pending list would end in SIGNOFF
+OPEN on the clock slew, which is not a sign-off.

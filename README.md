@@ -24,7 +24,9 @@ limit (183.9 ps against 150 ps at the typical corner), the placement stage
 misses its setup margin (+0.455 ns against +0.60 ns), and the cell count
 stays above the estimate. Sign-off ended in SIGNOFF FAIL because three
 pending rows (slack, electrical, LVS) had nothing left to list; they are
-removed, so the same results now read as open items. The picture is run
+removed, and sign-off's slack, electrical, clocks and LVS checks, run
+again on the same database, then passed or stood open on the clock slew
+alone. The picture is run
 20's final database: SRAM rows along the north edge, receive pins on the
 south edge, the capture pipeline in strips at the west and east edges,
 Metal5 (red) over the logic and the few signal wires on TopMetal1 (blue).
