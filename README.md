@@ -21,13 +21,13 @@ final database, its GDS and views, the sign-off command and the project's
 own checks. Setup, hold, electrical limits, DRC, LVS and antennas all pass
 in it (setup +0.325 ns, hold +0.096 ns). One clock pin misses the clock-slew
 limit (183.9 ps against 150 ps at the typical corner), the placement stage
-misses its setup margin (+0.455 ns against +0.60 ns), and the cell count
+misses its setup margin (+0.455 ns against +0.60 ns), the RC correlation
+check finds 14.1% of long nets within 10% against 90%, and the cell count
 stays above the estimate. Sign-off ended in SIGNOFF FAIL because three
 pending rows (slack, electrical, LVS) had nothing left to list; they are
 removed, and sign-off's slack, electrical, clocks and LVS checks, run
 again on the same database, then passed or stood open on the clock slew
-alone. The picture is run
-20's final database: SRAM rows along the north edge, receive pins on the
+alone. The picture is run 20's final database: SRAM rows along the north edge, receive pins on the
 south edge, the capture pipeline in strips at the west and east edges,
 Metal5 (red) over the logic and the few signal wires on TopMetal1 (blue).
 `runs/trg_placed.png` is run 20's placed database. Open items are listed in
