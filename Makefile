@@ -85,7 +85,7 @@ place: $(BUILD)/3_place.odb
 
 # clock trees and repair against them
 $(BUILD)/4_cts.hash: FORCE $(BUILD)/3_place.odb
-	$(call input_hash,,$(BUILD)/3_place.odb flow/lib/cts.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS) $(COMMON))
+	$(call input_hash,,$(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(OPENROAD_RUN) -log $(BUILD)/4_cts.log flow/lib/cts.tcl > /dev/null 2> $(BUILD)/4_cts.err || { tail -20 $(BUILD)/4_cts.log; cat $(BUILD)/4_cts.err; exit 1; }
 	@grep -E '^(clock|timing|flow):' $(BUILD)/4_cts.log
@@ -124,14 +124,14 @@ $(BUILD)/5_route_slow.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
 # two rounds with an extraction between them, and writes the final
 # database, netlist, DEF and picture.
 $(BUILD)/6_eco.hash: FORCE $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
-	$(call input_hash,,$(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
+	$(call input_hash,,$(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef flow/lib/eco.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.hash
 	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/6_eco.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_eco.err || { tail -20 $(BUILD)/6_eco.log; cat $(BUILD)/6_eco.err; exit 1; }
 	@grep -E '^(eco|route|timing|flow):' $(BUILD)/6_eco.log
 $(BUILD)/6_eco_slow.spef: $(BUILD)/6_eco.odb flow/lib/extract.tcl
 	$(call extract_corners,6_eco)
 $(BUILD)/6_final.hash: FORCE $(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef
-	$(call input_hash,,$(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef flow/lib/eco.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
+	$(call input_hash,,$(BUILD)/6_eco.odb $(BUILD)/6_eco_slow.spef flow/lib/eco.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/6_final.odb: $(BUILD)/6_final.hash
 	ECO_ROUND=2 $(OPENROAD_RUN) -log $(BUILD)/6_final.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_final.err || { tail -20 $(BUILD)/6_final.log; cat $(BUILD)/6_final.err; exit 1; }
 	@grep -E '^(eco|route|timing|flow):' $(BUILD)/6_final.log

@@ -1,5 +1,6 @@
 # ECO stage
 source $::env(FLOW_LIB)/common.tcl
+source $::env(FLOW_LIB)/clock_split.tcl
 
 # Each round resizes cells for setup, slew, capacitance and clock slew, adds
 # buffers only beside drivers without a larger cell and for hold, and
@@ -66,30 +67,45 @@ proc larger_cell {cell} {
 }
 
 # Give the tree buffer that drives each register clock pin over the block's
-# clock slew the next larger cell of its kind.
+# clock slew the next larger cell of its kind, and split the leaf net of a
+# driver that has none into local groups with a buffer each. In run 20 the
+# first round made such a driver an sg13g2_buf_16, the largest, and the
+# second round left its pins at 0.240 ns (flow extraction, slow corner),
+# which sign-off read as 184 ps at the typical corner against 150 ps.
 proc size_clock_drivers {} {
   global tech block
+  set tree_cells [concat $tech(cts_buffers) $tech(cts_root_buffer)]
   set drivers {}
   foreach pin [get_pins -quiet -hierarchical */CLK] {
     set slew [get_property $pin slew_max]
     if {$slew eq "" || $slew <= $block(clock_slew)} continue
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
-      if {[get_name [get_lib_cells -of_objects $inst]] in $tech(cts_buffers)} {
+      if {[get_name [get_lib_cells -of_objects $inst]] in $tree_cells} {
         dict set drivers [get_full_name $inst] 1
       }
     }
   }
   set sized 0
+  set split 0
+  set buffers 0
   foreach name [dict keys $drivers] {
     set inst [get_cells $name]
     set next [larger_cell [get_lib_cells -of_objects $inst]]
     if {$next ne ""} {
       replace_cell $inst [get_name $next]
       incr sized
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set sinks [clock_leaf_sinks $db_inst $tree_cells]
+    if {[llength $sinks] > 1} {
+      incr buffers [split_clock_leaf $db_inst $sinks $block(clock_split_span) $block(clock_split_cell) \
+        eco_clock_split_${::eco_round} $buffers]
+      incr split
     }
   }
-  puts "eco: [dict size $drivers] tree buffers over $block(clock_slew) ns of clock slew, $sized resized"
+  puts "eco: [dict size $drivers] tree buffers over $block(clock_slew) ns of clock slew, $sized resized, $split split by $buffers $block(clock_split_cell)"
 }
 
 # Give the driver of each slew or capacitance miss, and of each macro input

@@ -1,4 +1,5 @@
 # trg clock tree
+source $::env(FLOW_LIB)/clock_split.tcl
 
 # setup margin of the repair after the tree
 set block(tree_setup_margin) 0.6
@@ -107,65 +108,20 @@ set split_slew 0.15
 set split_span 100.0
 set split_cell [lindex $tech(cts_buffers) 1]
 set tree_cells [concat $tech(cts_buffers) $tech(cts_root_buffer) $tech(clock_gates)]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set leaf_nets {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ni $tree_cells} continue
-  set net [[$inst getFirstOutput] getNet]
-  if {$net eq "NULL"} continue
-  set sinks {}
-  set slew 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] in $tree_cells} {
-      set sinks {}
-      break
-    }
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set slew [expr {max($slew, [get_property $pin slew_max])}]
-    lassign [$iterm getAvgXY] found x y
-    lappend sinks [list $pin [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-  }
-  if {[llength $sinks] > 1 && $slew > $split_slew} {
+  set sinks [clock_leaf_sinks $inst $tree_cells]
+  if {[llength $sinks] > 1 && [clock_sinks_slew $sinks] > $split_slew} {
     lappend leaf_nets [list $inst $sinks]
   }
 }
 set split_buffers 0
 foreach leaf $leaf_nets {
   lassign $leaf driver sinks
-
-  # group the sinks from west to east within the span
-  set groups {}
-  set group {}
-  foreach sink [lsort -real -index 1 $sinks] {
-    set trial [concat $group [list $sink]]
-    set xs [lmap item $trial {lindex $item 1}]
-    set ys [lmap item $trial {lindex $item 2}]
-    if {[llength $group] > 0 && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > $split_span
-        || [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] > $split_span)} {
-      lappend groups $group
-      set group [list $sink]
-    } else {
-      set group $trial
-    }
-  }
-  lappend groups $group
-
-  # buffer each group that lies away from the driver
-  lassign [$driver getLocation] driver_x driver_y
-  set driver_x [expr {$driver_x / double($dbu)}]
-  set driver_y [expr {$driver_y / double($dbu)}]
-  foreach group $groups {
-    set far [tcl::mathfunc::max {*}[lmap sink $group {expr {abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y)}}]]
-    if {$far <= $split_span / 2} continue
-    set x [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
-    set y [expr {[::tcl::mathop::+ 0.0 {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
-    insert_buffer -load_pins [lmap sink $group {lindex $sink 0}] -buffer_cell $split_cell -location [list $x $y] \
-      -buffer_name clock_split_$split_buffers -net_name clock_split_net_$split_buffers
-    incr split_buffers
-  }
+  incr split_buffers [split_clock_leaf $driver $sinks $split_span $split_cell clock_split $split_buffers]
 }
 puts "clock: [llength $leaf_nets] clock leaf nets over $split_slew ns split by $split_buffers $split_cell"
 

@@ -16,6 +16,11 @@ set block(macro_input_slew) 0.535
 # 1.52 times as much at the slow corner (cond_mask[197]: 263 and 358 ps).
 set block(clock_slew) 0.18
 
+# Split the leaf net of a tree buffer that has no larger cell into groups of
+# at most 100 um with an sg13g2_buf_4 each, as the clock stage does.
+set block(clock_split_span) 100.0
+set block(clock_split_cell) sg13g2_buf_4
+
 # buffer beside a driver that has no larger cell
 set block(eco_drive_buffer) sg13g2_buf_4
 
