@@ -138,7 +138,8 @@ every stage holds nets to 1.5 ns of transition, tighter than the kit's
 2.51 ns, because timing repair does not rebuffer a weak gate on a long net.
 After the clock tree, each leaf net whose registers see more than 0.15 ns
 of clock slew at the slow corner is split into groups of at most 100 um with
-a buffer each. The detailed router keeps cuts of different nets 0.23 um
+a buffer each; a dummy load that the tree builder leaves on a leaf net does
+not keep it from the split (it did in run 20). The detailed router keeps cuts of different nets 0.23 um
 apart on Via1 to Via4, 10 nm over the kit's spacing, because the kit's Magic
 reading merges cuts at exactly 0.22 um into one contact, which was the LVS
 short of runs 18 and 19.
@@ -148,7 +149,9 @@ The ECO stage works in two rounds with the flow's extraction between them
 which leaves every extracted wire valid, gives the driver of each slew or
 capacitance miss, of each SRAM input over 0.535 ns and of each clock pin
 over 0.18 ns (slow corner) the next larger cell of its kind, with a buffer
-beside a driver that has none, and repairs hold. It then reroutes what it
+beside a signal driver that has none, splits the leaf net of a tree buffer
+that has none into groups of at most 100 um with a buffer each, and repairs
+hold. It then reroutes what it
 changed and gives the nets that the reroute leaves over the antenna ratio a
 diode, up to two rounds. Setup repair adds no buffer, because timing repair
 on extracted parasitics does not see the wires of a net that a buffer
