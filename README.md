@@ -13,62 +13,62 @@ and frames over an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The block is **not signed off**. The RTL is frozen at commit fa7a3db (C = 6),
-as the specification's RTL freeze section says: it registers the register
-file's selects, a change made after the first freeze at b7afaa5 because run
-09's sign-off report called for it. Run 20 is the latest run through the
-final database, its GDS and views, the sign-off command and the project's
-own checks. Setup, hold, electrical limits, DRC, LVS and antennas all pass
-in it (setup +0.325 ns, hold +0.096 ns). One clock pin misses the clock-slew
-limit (183.9 ps against 150 ps at the typical corner), the placement stage
-misses its setup margin (+0.455 ns against +0.60 ns), the RC correlation
-check finds 14.1% of long nets within 10% against 90%, and the cell count
-stays above the estimate. Sign-off ended in SIGNOFF FAIL because three
-pending rows (slack, electrical, LVS) had nothing left to list; they are
-removed, and sign-off's slack, electrical, clocks and LVS checks, run
-again on the same database, then passed or stood open on the clock slew
-alone. The picture is run 20's final database: SRAM rows along the north edge, receive pins on the
-south edge, the capture pipeline in strips at the west and east edges,
-Metal5 (red) over the logic and the few signal wires on TopMetal1 (blue).
-`runs/trg_placed.png` is run 20's placed database. Open items are listed in
-`signoff/pending`.
+The block is **signed off**: run 21 ended in `SIGNOFF PASS` from the
+installed `signoff` command, in both modes at the slow, typical and fast
+corners with every group of checks (setup +0.452 ns, hold +0.100 ns, worst
+clock slew 101.5 ps against 150 ps, no electrical miss, DRC main rules and
+LVS clean, no antenna net, IR drop 0.15% on VDD and 0.26% on VSS). The RTL
+is frozen at commit fa7a3db (C = 6), as the specification's RTL freeze
+section says: it registers the register file's selects, a change made after
+the first freeze at b7afaa5 because run 09's sign-off report called for it.
+Three of the project's own targets stay open and are listed in
+`signoff/pending`: the setup margin after placement (+0.455 ns against
++0.60 ns), the RC correlation check (14.0% of long nets within 10%
+against 90%), and the cell count, which stays above the specification's
+estimate. The picture is run 21's final database: SRAM rows along the north
+edge, receive pins on the south edge, the capture pipeline in strips at the
+west and east edges, Metal5 (red) over the logic and the few signal wires on
+TopMetal1 (blue). `runs/trg_placed.png` is the placed database of runs 20
+and 21.
 
 ## Targets
 
 Figures name the run that made them (see `runs/runs.rst` and
-`runs/20_transition_split_eco.rst`). Run 20 is `make signoff` in a clean
-checkout of 8143cb9, whose checkout was fast-forwarded to 43c40a9 before
-the stages that those commits change had started, and which was stopped in
-its first ECO round and resumed there at e0ec4ce, with the steps of `make
-signoff` after its clean step. Run 18 (c498c1a) is the earlier full run.
+`runs/21_clock_split.rst`). Run 21 is run 20 restarted at the clock stage,
+whose inputs had changed (e31bbaf), in a clean clone that got run 20's
+databases up to placement, with the steps of `make signoff` after its clean
+step; its checkout was fast-forwarded to fc0a839 (README and pending list
+only) during detailed routing. Run 20 is `make signoff` in a clean checkout
+of 8143cb9, fast-forwarded to 43c40a9 and resumed in its ECO stage at
+e0ec4ce (`runs/20_transition_split_eco.rst`).
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS +0.325 ns (func, slow), `cond_mask[583]` to `timer_value[36]` | run 20, sign-off | met |
-| Setup WNS after placement | at least +0.60 ns | +0.455 ns | run 20 | not met |
-| Setup WNS after clock tree | at least +0.35 ns | +0.424 ns | run 20 | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.217 ns, no overflow | run 20 | met |
-| Setup WNS at sign-off | at least 0 | +0.325 ns | run 20 | met |
-| Hold, `func` and `shift` | no violation | worst +0.096 ns (func, fast); shift +0.100 ns (fast) | run 20, sign-off | met |
-| Clock slew | 150 ps at the typical corner (sign-off) | 183.9 ps at `cond_mask[197]`, 1 of 6,596 clock pins over (run 18: 262.8 ps, 12 pins) | run 20 | not met |
-| Slew and capacitance | Liberty's limits | no miss; worst slew 0.504 ns against 0.595 ns at an SRAM address pin (slow) | run 20, sign-off | met |
-| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,590 placed at C = 6, and 1,665 clock buffers from the leaf split; sign-off counts 37,609 without buffers and ties | run 20 | C = 6; the estimate is not reached |
-| SRAM macros | 8 | 8 | run 20 | met |
-| Utilization at 1.6:1 | 50% on the final database | 51.7%, aspect 1.600 (the check allows 48% to 52%) | run 20, `scripts/check_floorplan.py` | met |
+| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS +0.452 ns (func, slow), `u_sequencer.gen_condition[0].u_condition.sources[34]` to `timer_value[36]` | run 21, sign-off | met |
+| Setup WNS after placement | at least +0.60 ns | +0.455 ns (a second timing repair reached +0.552 ns in a trial) | runs 20 and 21 | not met |
+| Setup WNS after clock tree | at least +0.35 ns | +0.424 ns | run 21 | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.252 ns, no overflow | run 21 | met |
+| Setup WNS at sign-off | at least 0 | +0.452 ns | run 21 | met |
+| Hold, `func` and `shift` | no violation | worst +0.100 ns (func and shift, fast) | run 21, sign-off | met |
+| Clock slew | 150 ps at the typical corner (sign-off) | 101.5 ps at `cond_mask[750]`, none of 6,596 clock pins over (run 20: 183.9 ps, 1 pin over) | run 21 | met |
+| Slew and capacitance | Liberty's limits | no miss; worst slew 0.497 ns against 0.595 ns at an SRAM address pin (slow) | run 21, sign-off | met |
+| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,590 placed at C = 6, and 1,668 clock buffers from the leaf split; sign-off counts 37,609 without buffers and ties | run 21 | C = 6; the estimate is not reached |
+| SRAM macros | 8 | 8 | run 21 | met |
+| Utilization at 1.6:1 | 50% on the final database | 51.7%, aspect 1.600 (the check allows 48% to 52%) | run 21, `scripts/check_floorplan.py` | met |
 | Receive throughput | 8 symbols per cycle | 8.0 | bench `workload` | met |
 | Full-slot reply | 262 cycles | 262 | bench `workload` | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10 cycles, spread 0 | bench `workload` | met |
-| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement and on the final database (port registers at most 60.6 um from their pins) | run 20, `scripts/check_floorplan.py` | met |
-| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 20 (final netlist), `scripts/scan_shift.py` | met |
-| No unknown control output after reset | four-state simulation | pass on the RTL and the synthesized netlist | run 20, `scripts/xcheck.sh` | met |
-| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.15%, VSS 0.26%, from 308 TopMetal2 feed points each | run 20 | met |
-| Current density | the kit's DC limits on every supply segment | worst 35.0% (Metal1 rail, VSS) | run 20, `scripts/current_density.py` | met |
-| RC correlation | 10% on 90% of nets over 100 um | 14.1% of 15,050 nets within 10%, median +13.4% | run 20, `scripts/rc_correlation.py` | not met |
-| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.084 ns (fast, `axi_clk` to `core_clk`, `req_valid` to `request_low_seen`), 824 endpoints, none below 0 | run 20, `scripts/crossing_hold.py` | met |
-| DRC | clean | no marker in the kit's main rule tables; the extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die (run 09) | run 20 | met for the main rules |
-| LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 20 | met |
-| Antennas | clean | no violation | run 20, sign-off | met |
-| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 20, sign-off | met |
+| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement and on the final database (port registers at most 60.6 um from their pins) | run 21, `scripts/check_floorplan.py` | met |
+| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 21 (final netlist), `scripts/scan_shift.py` | met |
+| No unknown control output after reset | four-state simulation | pass on the RTL and the synthesized netlist | run 21, `scripts/xcheck.sh` | met |
+| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.15%, VSS 0.26%, from 308 TopMetal2 feed points each | run 21, sign-off | met |
+| Current density | the kit's DC limits on every supply segment | worst 35.0% (Metal1 rail, VSS) | run 21, `scripts/current_density.py` | met |
+| RC correlation | 10% on 90% of nets over 100 um | 14.0% of 15,043 nets within 10%, median +13.5%; no single scale of the estimate reached 16% in trials | run 21, `scripts/rc_correlation.py` | not met |
+| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.086 ns (fast, `axi_clk` to `core_clk`, `req_addr[14]` to `register_write_q[3]`), 824 endpoints, none below 0 | run 21, `scripts/crossing_hold.py` | met |
+| DRC | clean | no marker in the kit's main rule tables; the extra rules are left out (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they took more than 75 minutes a tile on this die (run 09) | run 21 | met for the main rules |
+| LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 21 | met |
+| Antennas | clean | no violation | run 21, sign-off | met |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 21, sign-off | met |
 
 ## Layout of the repository
 
@@ -82,7 +82,7 @@ signoff` after its clean step. Run 18 (c498c1a) is the earlier full run.
 | `scripts/` | the project's own checks (floorplan rules, and the others listed below) |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
-| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run 20 |
+| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run 21 |
 
 ## Tools
 
@@ -120,16 +120,16 @@ record (`make stage_wns`), RC correlation at global routing
 (`make current_density`), utilization and aspect ratio of the final
 database (`make final_floorplan`) and hold at every endpoint between
 `core_clk` and `axi_clk` (`make crossing_hold`). `tests/run_bench.sh [RUN]`
-runs the bench alone. A whole `make signoff` takes about four hours on 8
+runs the bench alone. A whole `make signoff` takes three to four hours on 8
 threads: in run 20, synthesis to the clock tree took 20 minutes, global
-routing 8, the route stage 94 (about 62 in the first detailed routing),
-each extraction 3 to 5, the two ECO rounds 30 and 7 (after a restart, see
-its record), GDS and views 10, and the sign-off command 28, followed by the
-project's checks (about 15 minutes).
+routing 8 and the route stage 94 (about 62 in the first detailed routing);
+in run 21, the clock stage took 11, global routing 7, the route stage 72,
+each extraction about 2, the two ECO rounds 22 and 12, GDS and views 7, the
+sign-off command 23 and the project's checks 6.
 
 The outline is frozen at 2201.28 x 1375.92 um of core (die 2208.96 x
 1383.48 um, 3,056,052 um2), taken from run 08's global-routing database at
-49.8%; run 20's final database is at 51.7%.
+49.8%; run 21's final database is at 51.7%.
 
 The flow repairs setup and hold after placement, after the clock tree and at
 global routing, where hold repair is bounded to 0.5% of the instances a
@@ -139,10 +139,10 @@ every stage holds nets to 1.5 ns of transition, tighter than the kit's
 After the clock tree, each leaf net whose registers see more than 0.15 ns
 of clock slew at the slow corner is split into groups of at most 100 um with
 a buffer each; a dummy load that the tree builder leaves on a leaf net does
-not keep it from the split (it did in run 20). The detailed router keeps cuts of different nets 0.23 um
-apart on Via1 to Via4, 10 nm over the kit's spacing, because the kit's Magic
-reading merges cuts at exactly 0.22 um into one contact, which was the LVS
-short of runs 18 and 19.
+not keep it from the split (it did in run 20). The detailed router keeps
+cuts of different nets 0.23 um apart on Via1 to Via4, 10 nm over the kit's
+spacing, because the kit's Magic reading merges cuts at exactly 0.22 um into
+one contact, which was the LVS short of runs 18 and 19.
 
 The ECO stage works in two rounds with the flow's extraction between them
 (`6_eco`, then `6_final`). Each round repairs setup by resizing cells only,
@@ -151,9 +151,8 @@ capacitance miss, of each SRAM input over 0.535 ns and of each clock pin
 over 0.18 ns (slow corner) the next larger cell of its kind, with a buffer
 beside a signal driver that has none, splits the leaf net of a tree buffer
 that has none into groups of at most 100 um with a buffer each, and repairs
-hold. It then reroutes what it
-changed and gives the nets that the reroute leaves over the antenna ratio a
-diode, up to two rounds. Setup repair adds no buffer, because timing repair
+hold. It then reroutes what it changed and gives the nets that the reroute
+leaves over the antenna ratio a diode, up to two rounds. Setup repair adds no buffer, because timing repair
 on extracted parasitics does not see the wires of a net that a buffer
 splits (`runs/20_transition_split_eco.rst`).
 
