@@ -147,6 +147,13 @@ The project's checks:
    crossing_hold: fast axi_clk to core_clk: 781 endpoints, worst hold slack +0.086 ns (req_addr[14]$_DFFE_PP_/Q to u_register_file.register_write_q[3]$_DFFE_PN0P_/D), 0 below 0.08 ns
    crossing_hold: PASS
 
+A clean clone of 6b512be then rebuilt synthesis to global routing alone
+(``make global_route``, 8 threads, 37 minutes). Its ``1_synth.v``,
+``2_floorplan.odb``, ``3_1_global_place.odb``, ``3_place.odb``,
+``4_cts.odb`` and ``5_1_grt.odb`` have the same SHA-256 as the files that
+run 21 used or made, so the databases that run 21 took over from run 20 are
+those a clean build makes. The later stages were not rebuilt a second time.
+
 Run 21 is signed off. Two of the project's own targets stay missed: the
 setup margin after placement (the database is run 20's) and the RC
 correlation.
