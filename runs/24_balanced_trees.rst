@@ -89,3 +89,60 @@ to ``timer_value[21]``; its worst hold is the output ``cap_out_data[9]``
 1,916 leaf nets with 1,873 buffers, against 677 nets and 1,668 buffers in
 run 23 from the same clock script; the cause was not looked into. Cell area
 at sign-off is 931,435 um2 (run 23: 929,256).
+
+RC correlation breakdown
+------------------------
+
+``scripts/rc_correlation.py`` now also writes the global-routing estimate
+as SPEF and says how far each compared net's length and capacitance differ
+between the two sides. Run on run 24's databases (``5_1_grt.odb``,
+``6_final.odb`` and sign-off's slow-corner SPEF), with the same result for
+the check itself:
+
+.. code-block:: text
+
+   rc_correlation: breakdown over 14965 nets (0 missing from a SPEF file):
+   rc_correlation:   global-route length / routed length: median 1.191, 10% to 90% of nets 1.048 to 1.574; at best 56.7% within 10% of one value (1.133)
+   rc_correlation:   estimated / extracted net capacitance: median 1.247, 10% to 90% of nets 0.778 to 1.796; at best 29.4% within 10% of one value (1.203)
+   rc_correlation:   extracted capacitance per routed um: median 0.210 fF, 10% to 90% of nets 0.157 to 0.250 fF; at best 45.2% within 10% of one value (0.231 fF)
+   rc_correlation: 2098 of 14966 nets (14.0%) within 10%, at least 90% needed
+
+The global router works on cells of 15 tracks (7.2 um), a size fixed in
+OpenROAD, and its length is that of a path between cell centres: 1.05 to
+1.57 times the routed length over the middle 80% of the nets, and no
+single factor brings more than 56.7% of the nets within 10% of their routed
+length. The extracted capacitance per routed micron also varies from net to net,
+from 0.157 to 0.250 fF over the middle 80%, with the layers and the
+neighbours' coupling, and the estimate cannot see the coupling. The estimate's resistance and capacitance settings scale a wire by its
+layer, so they cannot take out either spread. The worst nets are another
+matter: ``_00616_`` (201.6 um of global route, 180 um of it on Metal2;
+179 um routed, 170 um on Metal2) has 12.82 ps estimated against 1.63 ps
+extracted, because the flow's Metal2 resistance (2.54 ohm/um, the kit's
+LibreLane figure) is 5.8 times the extraction rules' 0.44 ohm/um. That part
+is a setting, and run 23's trial with the LEF's resistances took it out
+(22.9% within 10%), but the spreads above remain. The target therefore
+stays open.
+
+Stricter antenna reading
+------------------------
+
+The kit's antenna deck passes a gate whose net reaches a driver's diffusion
+only through a higher metal. A copy of the deck with that allowance removed
+(the diode flag cleared, and a ratio kept only where a net has no more than
+0.16 um2 of diffusion) was run with KLayout on run 24's GDS, single-threaded
+in deep mode, in 15 minutes. It marked two gates, each on all layers from
+the one where the cumulative ratio passed the limit:
+
+.. code-block:: text
+
+   Ant.b_Metal3  _81100_/A (sg13g2_and3_1), net net13522  cumulative ratio 200.87, limit 200
+   Ant.b_Metal4  _48652_/A (sg13g2_nand4_1), net _09527_  cumulative ratio 200.93, limit 200
+
+OpenROAD's ``check_antennas -verbose`` reads the same gates at 198.27 on
+Metal3 and 199.90 on Metal4, just under the limit, because it takes the gate
+area from the LEF rather than from the drawn poly. Its ``repair_antennas
+-ratio_margin`` applies the margin to the partial ratios only, not to the
+cumulative ones, so the flow's repair with a margin of 10% leaves such nets
+without a diode. The two gates stay as they are and are listed in the
+README: sign-off's antenna check and the kit's deck pass them, and they
+exceed the stricter reading by under 0.5%.

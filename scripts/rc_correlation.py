@@ -2,6 +2,7 @@
 """trg RC correlation at global routing"""
 
 import argparse
+import bisect
 import csv
 import math
 import os
@@ -33,7 +34,7 @@ def wire_delays(name, database, parasitics, build, threads, spef=None):
     """Run the Tcl side on one database and return {net: {load: delay in ps}} and the log path."""
     table = build / f"{name}.tsv"
     log = build / f"{name}.log"
-    for stale in (table, table.with_suffix(".lengths")):
+    for stale in (table, table.with_suffix(".lengths"), table.with_suffix(".spef")):
         if stale.exists():
             stale.unlink()
     environment = dict(os.environ, RC_DB=str(database), RC_PARASITICS=parasitics, RC_OUT=str(table),
@@ -58,6 +59,7 @@ def wire_delays(name, database, parasitics, build, threads, spef=None):
         say(f"{name}: {warnings} timer warnings, see {log}")
     need_file(table)
     delays = {}
+    routed_lengths = {}
     with open(table, newline="") as stream:
         rows = csv.reader(stream, delimiter="\t")
         if next(rows, None) != ["net", "load", "delay_ps", "routed_um"]:
@@ -70,9 +72,92 @@ def wire_delays(name, database, parasitics, build, threads, spef=None):
             if not math.isfinite(delay):
                 raise Failure(f"{table}:{number}: delay {row[2]}")
             delays.setdefault(net, {})[load] = delay
+            routed_lengths[net] = routed
     if not delays:
         raise Failure(f"{table}: no wire delays")
-    return delays, table
+    return delays, table, routed_lengths
+
+
+def spef_capacitances(path):
+    """Total capacitance of each net in a SPEF file, in fF."""
+    need_file(path)
+    units = {"PF": 1000.0, "FF": 1.0}
+    names = {}
+    scale = None
+    caps = {}
+    in_map = False
+    with open(path, errors="replace") as stream:
+        for number, line in enumerate(stream, 1):
+            if line.startswith("*C_UNIT"):
+                fields = line.split()
+                if len(fields) != 3 or fields[2].upper() not in units:
+                    raise Failure(f"{path}:{number}: cannot read {line.strip()!r}")
+                scale = float(fields[1]) * units[fields[2].upper()]
+            elif line.startswith("*NAME_MAP"):
+                in_map = True
+            elif line.startswith("*D_NET"):
+                in_map = False
+                fields = line.split()
+                if scale is None or len(fields) != 3:
+                    raise Failure(f"{path}:{number}: cannot read {line.strip()!r}")
+                name = names.get(fields[1], fields[1]).replace("\\", "")
+                caps[name] = float(fields[2]) * scale
+            elif in_map:
+                fields = line.split()
+                if len(fields) == 2 and fields[0].startswith("*"):
+                    names[fields[0]] = fields[1]
+                elif fields:
+                    in_map = False
+    if not caps:
+        raise Failure(f"{path}: no net")
+    return caps
+
+
+def best_share(values, tolerance):
+    """Largest share of values within tolerance of one common value."""
+    ordered = sorted(value for value in values if value > 0)
+    if not ordered:
+        return 0.0, 0.0
+    best = (0, ordered[0])
+    for index, low in enumerate(ordered):
+        centre = low / (1 - tolerance)
+        count = bisect.bisect_right(ordered, centre * (1 + tolerance)) - index
+        best = max(best, (count, centre))
+    return best[0] / len(values), best[1]
+
+
+def breakdown(results, lengths, routed, estimated_caps, extracted_caps, tolerance):
+    """Say how far the length and the capacitance of each net differ between the two sides.
+
+    The estimate's resistance and capacitance settings scale a wire by its
+    layer, so they cannot follow a length or a coupling that differs from net
+    to net; the share of nets that one common factor brings within the
+    tolerance shows how much of the spread such a setting can take out."""
+    # SPEF and the database escape bus brackets differently, so compare the names without escapes
+    nets = [result[0] for result in results]
+    estimated_caps = {net: estimated_caps[net.replace("\\", "")] for net in nets
+                      if net.replace("\\", "") in estimated_caps}
+    extracted_caps = {net: extracted_caps[net.replace("\\", "")] for net in nets
+                      if net.replace("\\", "") in extracted_caps}
+    ratios = [lengths[net] / routed[net] for net in nets if routed.get(net, 0.0) > 0]
+    missing = [net for net in nets if net not in estimated_caps or net not in extracted_caps]
+    if len(missing) > len(nets) // 100:
+        raise Failure(f"{len(missing)} of {len(nets)} nets missing from a SPEF file, for example {missing[0]}")
+    cap_ratios = [estimated_caps[net] / extracted_caps[net] for net in nets
+                  if estimated_caps.get(net, 0.0) > 0 and extracted_caps.get(net, 0.0) > 0]
+    per_um = [extracted_caps[net] / routed[net] for net in nets
+              if net in extracted_caps and routed.get(net, 0.0) > 0]
+    if not ratios or not cap_ratios or not per_um:
+        raise Failure("no net for the breakdown")
+    say(f"breakdown over {len(nets)} nets ({len(missing)} missing from a SPEF file):")
+    for label, values, unit in (("global-route length / routed length", ratios, ""),
+                                ("estimated / extracted net capacitance", cap_ratios, ""),
+                                ("extracted capacitance per routed um", per_um, " fF")):
+        deciles = statistics.quantiles(values, n=10)
+        share, centre = best_share(values, tolerance)
+        say(f"  {label}: median {statistics.median(values):.3f}{unit}, 10% to 90% of nets "
+            f"{deciles[0]:.3f} to {deciles[-1]:.3f}{unit}; at best {100 * share:.1f}% within "
+            f"{100 * tolerance:g}% of one value ({centre:.3f}{unit})")
 
 
 def route_lengths(table):
@@ -122,13 +207,17 @@ def main():
     build.mkdir(parents=True, exist_ok=True)
 
     # wire delays of both sides
-    estimate, estimate_table = wire_delays("estimate", Path(args.grt).resolve(), "global_routing", build, args.threads)
+    estimate, estimate_table, _ = wire_delays("estimate", Path(args.grt).resolve(), "global_routing", build,
+                                              args.threads)
     lengths = route_lengths(estimate_table)
     if args.extract:
-        extracted, _ = wire_delays("extracted", Path(args.routed).resolve(), "extract", build, args.threads)
+        extracted, extracted_table, routed = wire_delays("extracted", Path(args.routed).resolve(), "extract",
+                                                         build, args.threads)
+        extracted_spef = extracted_table.with_suffix(".spef")
     else:
-        extracted, _ = wire_delays("extracted", Path(args.routed).resolve(), "spef", build, args.threads,
-                                   spef=Path(args.spef).resolve())
+        extracted, _, routed = wire_delays("extracted", Path(args.routed).resolve(), "spef", build, args.threads,
+                                           spef=Path(args.spef).resolve())
+        extracted_spef = Path(args.spef).resolve()
 
     # compare the worst load of each long net, over the loads that both sides have
     long_nets = sorted(net for net in estimate if lengths.get(net, 0.0) > args.min_length)
@@ -177,6 +266,8 @@ def main():
             f"largest {100 * max(finite, key=abs):+.1f}%")
     for net, length, loads, guess, figure, error in sorted(results, key=lambda result: -abs(result[5]))[:5]:
         say(f"  worst: {net} {length:.0f} um, estimate {guess:.2f} ps, extracted {figure:.2f} ps, {100 * error:+.1f}%")
+    breakdown(results, lengths, routed, spef_capacitances(estimate_table.with_suffix(".spef")),
+              spef_capacitances(extracted_spef), args.tolerance)
     share = within / total
     say(f"{within} of {total} nets ({100 * share:.1f}%) within {100 * args.tolerance:g}%, "
         f"at least {100 * args.share:g}% needed")

@@ -23,7 +23,9 @@ switch $::env(RC_PARASITICS) {
     if {![grt::have_routes]} {
       error "rc: $::env(RC_DB) has no global routes"
     }
-    estimate_parasitics -global_routing
+    # Also write the estimate as SPEF, for the breakdown of the error by
+    # length and capacitance.
+    estimate_parasitics -global_routing -spef_file [file rootname $::env(RC_OUT)].spef
   }
   spef {
     puts "rc: reading $::env(RC_SPEF)"
