@@ -11,6 +11,45 @@ set_thread_count $block(threads)
 # between the flow's parasitics and sign-off's extraction at the fast corner.
 set flow(hold_margin) 0.08
 
+# Repair the cumulative antenna ratios to a margin under the kit's limits.
+# repair_antennas applies its -ratio_margin to the partial ratios only, and
+# OpenROAD takes a gate's area from the LEF where the kit's deck measures the
+# drawn poly: on run 24's GDS a stricter reading of that deck marked two
+# gates at cumulative ratios of 200.87 and 200.93 against 200, which OpenROAD
+# read at 198.27 and 199.90. Each stage works to the tightened limits, and
+# save_stage puts the kit's back, so every saved database carries the kit's
+# rules unchanged.
+set flow(antenna_cum_margin) 10
+
+proc tighten_antenna_rules {} {
+  global flow
+  restore_antenna_rules
+  set flow(antenna_car) [dict create]
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {![$layer hasDefaultAntennaRule]} {
+      continue
+    }
+    set rule [$layer getDefaultAntennaRule]
+    set car [$rule getCAR]
+    if {$car > 0} {
+      dict set flow(antenna_car) [$layer getName] $car
+      $rule setCAR [expr {$car * (1.0 - $flow(antenna_cum_margin) / 100.0)}]
+    }
+  }
+  puts "flow: cumulative antenna ratios [dict size $flow(antenna_car)] layers tightened by $flow(antenna_cum_margin)%"
+}
+
+proc restore_antenna_rules {} {
+  global flow
+  if {![info exists flow(antenna_car)]} {
+    return
+  }
+  dict for {name car} $flow(antenna_car) {
+    [[[ord::get_db_tech] findLayer $name] getDefaultAntennaRule] setCAR $car
+  }
+  unset flow(antenna_car)
+}
+
 # Read the technology and cell LEFs and the macros' LEFs.
 proc read_physical {} {
   global tech block
@@ -94,6 +133,7 @@ proc load_stage {odb {transition_limit 1}} {
   read_libraries
   puts "flow: reading $odb"
   read_db $odb
+  tighten_antenna_rules
   read_flow_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -110,7 +150,12 @@ proc load_stage {odb {transition_limit 1}} {
 proc save_stage {name} {
   global build
   set path $build/$name.odb
+  set tightened [info exists ::flow(antenna_car)]
+  restore_antenna_rules
   write_db $path
+  if {$tightened} {
+    tighten_antenna_rules
+  }
   puts "flow: wrote $path"
 }
 
