@@ -242,7 +242,11 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+# Let the reroute go on with a little global-route overflow, because in run
+# 25 the diodes of the cumulative antenna margin left one Metal3 cell one
+# track over its reduced capacity (GRT-0116) after 93 nets. The log keeps the
+# router's congestion table, and the detailed router takes the detour.
+global_route -end_incremental -allow_congestion -verbose
 # Bound the reroute, because in run 09 it spent up to 31 minutes an
 # iteration on one worker in the register file's area without converging.
 # Violations that remain stand in the sign-off's drc check.
