@@ -162,8 +162,8 @@ exactly one cycle, and a condition in mode "all" tests a single cycle. Two
 fields at different offsets on one lane end on different bytes and never hit
 together, so you match them in successive levels, with the first hit moving
 the sequencer to a level that waits for the second. Counter and timer flags
-are levels, held as Interface, Sequencer defines them, so "all" can combine a
-flag with a hit.
+are levels, held as Interface, Counters and Timers define them, so "all" can
+combine a flag with a hit.
 
 Each reply bank is one single-port 512x32 macro with eight slots of 64
 words. A sending lane reads one word every fourth cycle, and the streamer has
