@@ -146,3 +146,16 @@ cumulative ones, so the flow's repair with a margin of 10% leaves such nets
 without a diode. The two gates stay as they are and are listed in the
 README: sign-off's antenna check and the kit's deck pass them, and they
 exceed the stricter reading by under 0.5%.
+
+The kit's extra rules on this run's GDS
+---------------------------------------
+
+The same copy of ``signoff/trg.toml`` with ``extra_rules = true`` that
+checked run 23's GDS was run as ``signoff run --only drc --out`` on a folder
+of its own against this run's final GDS. It read 862 KLayout rules and
+passed in 8,412 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8412 s
+   deck pass ran 862 KLayout rules; markers in .../drc_extra24/out/drc

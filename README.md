@@ -17,7 +17,7 @@ The block is **signed off**: run 24, `make signoff` from a clean checkout,
 ended in `SIGNOFF PASS` from the installed `signoff` command, in both modes
 at the slow, typical and fast corners with every group of checks (setup
 +0.361 ns, hold +0.095 ns, worst clock slew 104.9 ps against 150 ps, no
-electrical miss, DRC main rules and LVS clean, no antenna net, IR drop 0.17%
+electrical miss, DRC main rules and LVS clean, the extra DRC rules clean in a separate run, no antenna net, IR drop 0.17%
 on VDD and 0.26% on VSS), and every stage met its setup margin (+0.613 ns
 after placement, +0.588 ns after the clock tree, +0.254 ns after global
 routing). The RTL
@@ -62,7 +62,7 @@ at 8 threads; it took 85 minutes.
 | Current density | the kit's DC limits on every supply segment | worst 35.1% (Metal1 rail, VSS) | run 24, `scripts/current_density.py` | met |
 | RC correlation | 10% on 90% of nets over 100 um | 14.0% of 14,966 nets within 10%, median +10.4% (run 24); with the LEF's layer and via resistances in the estimate, 22.9% (median -4.1%) on run 23's databases; no single scale reached 16% in earlier trials. What limits it, from the check's breakdown on run 24's databases: the global-route length is 1.05 to 1.57 times the routed length (10% to 90% of nets), and one factor brings at most 56.7% of nets within 10% of it; the net capacitance, at most 29.4% | runs 23 and 24, `scripts/rc_correlation.py` | not met |
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.087 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[0]` to `register_write_q[0]`), 824 endpoints, none below 0 | run 24, `scripts/crossing_hold.py` | met |
-| DRC | clean | no marker in the kit's main rule tables (run 24); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately on run 23's GDS (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker after 155 minutes, but run 24's GDS, whose routing differs, was not checked with them | runs 23 and 24 | met for the main rules |
+| DRC | clean | no marker in the kit's main rule tables (run 24); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on run 23's GDS (155 minutes) nor on run 24's (140 minutes) | runs 23 and 24 | met, main and extra rules |
 | LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 24 | met |
 | Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, and antenna figures on every signal pin of the LEF. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks two gates at a cumulative ratio of 200.87 and 200.93 against 200 (OpenROAD reads 198.27 and 199.90); they are left as they are | run 24, sign-off; the stricter deck on run 24's GDS | met; two gates over the stricter reading by under 0.5% |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 24, sign-off | met |
