@@ -262,7 +262,7 @@ if {[dict size $touched] > 0} {
     if {$antennas == 0} {
       break
     }
-    repair_antennas [lindex [split $tech(diode) /] 0] -iterations 1 -ratio_margin 10 -diode_only
+    repair_antennas [lindex [split $tech(diode) /] 0] -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
     global_connect
     detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
     puts "route: [drt::detailed_route_num_drvs] router violations after antenna round $round"
