@@ -143,9 +143,10 @@ Metal3 and 199.90 on Metal4, just under the limit, because it takes the gate
 area from the LEF rather than from the drawn poly. Its ``repair_antennas
 -ratio_margin`` applies the margin to the partial ratios only, not to the
 cumulative ones, so the flow's repair with a margin of 10% leaves such nets
-without a diode. The two gates stay as they are and are listed in the
-README: sign-off's antenna check and the kit's deck pass them, and they
-exceed the stricter reading by under 0.5%.
+without a diode. Sign-off's antenna check and the kit's deck pass the two
+gates, and they exceed the stricter reading by under 0.5%. Run 25 then
+repaired the cumulative ratios to a margin under the limits
+(``25_antenna_margin.rst``).
 
 The kit's extra rules on this run's GDS
 ---------------------------------------

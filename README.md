@@ -13,59 +13,67 @@ and frames over an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The block is **signed off**: run 24, `make signoff` from a clean checkout,
-ended in `SIGNOFF PASS` from the installed `signoff` command, in both modes
-at the slow, typical and fast corners with every group of checks (setup
-+0.361 ns, hold +0.095 ns, worst clock slew 104.9 ps against 150 ps, no
-electrical miss, DRC main rules and LVS clean, the extra DRC rules clean in a separate run, no antenna net, IR drop 0.17%
-on VDD and 0.26% on VSS), and every stage met its setup margin (+0.613 ns
-after placement, +0.588 ns after the clock tree, +0.254 ns after global
-routing). The RTL
+The block is **signed off**: run 25, a build of the current flow from a
+clean clone whose ECO stage was redone after two script changes, ended in
+`SIGNOFF PASS` from the installed `signoff` command, in both modes at the
+slow, typical and fast corners with every group of checks (setup +0.260 ns,
+hold +0.076 ns, worst clock slew 101.5 ps against 150 ps, no electrical
+miss, DRC main rules and LVS clean, no antenna net, IR drop 0.17% on VDD and
+0.26% on VSS), and every stage met its setup margin (+0.613 ns after
+placement, +0.588 ns after the clock tree, +0.254 ns after global routing).
+Run 24, one `make signoff` from a clean checkout of the flow before the
+antenna margin, also ended in `SIGNOFF PASS` (setup +0.361 ns, hold
++0.095 ns), and the kit's extra DRC rules left no marker on its GDS in a
+separate run. The RTL
 is frozen at commit fa7a3db (C = 6), as the specification's RTL freeze
 section says: it registers the register file's selects, a change made after
 the first freeze at b7afaa5 because run 09's sign-off report called for it.
 Two of the project's own targets stay open and are listed in
-`signoff/pending`: the RC correlation check (14.0% of long nets within 10%
+`signoff/pending`: the RC correlation check (14.6% of long nets within 10%
 against 90%) and the cell count, which stays above the specification's
-estimate. The picture is run 24's final database: SRAM rows along the north
+estimate. The picture is run 25's final database: SRAM rows along the north
 edge, receive pins on the south edge, the capture pipeline in strips at the
 west and east edges, Metal5 (red) over the logic and the few signal wires on
-TopMetal1 (blue). `runs/trg_placed.png` is run 24's placed database.
+TopMetal1 (blue). `runs/trg_placed.png` is run 25's placed database, the
+same as run 24's.
 
 ## Targets
 
 Figures name the run that made them (see `runs/runs.rst`,
-`runs/24_balanced_trees.rst` and `runs/23_weak_drivers.rst`). Run 24 is
-`make signoff` in a clean clone of commit 44580ac on an empty build folder,
-at 8 threads; it took 85 minutes.
+`runs/25_antenna_margin.rst`, `runs/24_balanced_trees.rst` and
+`runs/23_weak_drivers.rst`). Run 24 is `make signoff` in a clean clone of
+commit 44580ac on an empty build folder, at 8 threads; it took 85 minutes.
+Run 25 is a build of commit 8defc00 in a clean clone at 8 threads on an
+empty build folder, stopped twice in the ECO stage and taken on from there
+with the ECO script of d8c9e7d; its flow files are those of d8c9e7d.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
-| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS +0.361 ns (func, slow), `u_sequencer.events_q[23]` to `timer_value[21]` | run 24, sign-off | met |
-| Setup WNS after placement | at least +0.60 ns | +0.613 ns (run 23: +0.606; runs 20 to 22: +0.455) | run 24 | met |
-| Setup WNS after clock tree | at least +0.35 ns | +0.588 ns | run 24 | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.254 ns, no overflow | run 24 | met |
-| Setup WNS at sign-off | at least 0 | +0.361 ns | run 24 | met |
-| Hold, `func` and `shift` | no violation | worst +0.095 ns (output `cap_out_data[9]`, fast), +0.102 ns inside the block | run 24, sign-off | met |
-| Clock slew | 150 ps at the typical corner (sign-off) | 104.9 ps at `cond_mask[750]`, none of 6,596 clock pins over | run 24 | met |
-| Slew and capacitance | Liberty's limits | no miss; worst slew 0.505 ns against 0.595 ns at an SRAM address pin (slow) | run 24, sign-off | met |
-| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,241 placed at C = 6, and 1,873 clock buffers from the leaf split; sign-off counts 37,609 without buffers and ties | run 24 | C = 6; the estimate is not reached |
-| SRAM macros | 8 | 8 | run 24 | met |
-| Utilization at 1.6:1 | 50% on the final database | 51.8%, aspect 1.600 (the check allows 48% to 52%) | run 24, `scripts/check_floorplan.py` | met |
+| Core clock | 117.19 MHz (8.533 ns) at the slow corner with 5% OCV | setup WNS +0.260 ns (func, slow), `cond_mask[583]` to `timer_value[9]` (run 24: +0.361 ns) | run 25, sign-off | met |
+| Setup WNS after placement | at least +0.60 ns | +0.613 ns (runs 24 and 25; run 23: +0.606; runs 20 to 22: +0.455) | run 25 | met |
+| Setup WNS after clock tree | at least +0.35 ns | +0.588 ns | run 25 | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.254 ns, no overflow | run 25 | met |
+| Setup WNS at sign-off | at least 0 | +0.260 ns | run 25 | met |
+| Hold, `func` and `shift` | no violation | worst +0.076 ns (`cond_mask[1319]` to the scan input of `cond_mask[1263]`, fast), output `cap_out_data[9]` +0.094 ns | run 25, sign-off | met |
+| Clock slew | 150 ps at the typical corner (sign-off) | 101.5 ps at `cond_mask[744]`, none of 6,596 clock pins over | run 25 | met |
+| Slew and capacitance | Liberty's limits | no miss; worst slew 0.513 ns against 0.595 ns at an SRAM address pin (slow) | run 25, sign-off | met |
+| Cells | about 32,000 placed, C set within 6 to 12 to come nearest | 47,241 placed at C = 6, and 1,873 clock buffers from the leaf split; sign-off counts 37,609 without buffers and ties | runs 24 and 25 | C = 6; the estimate is not reached |
+| SRAM macros | 8 | 8 | run 25 | met |
+| Utilization at 1.6:1 | 50% on the final database | 51.8%, aspect 1.600 (the check allows 48% to 52%) | run 25, `scripts/check_floorplan.py` | met |
 | Receive throughput | 8 symbols per cycle | 8.0 | bench `workload` | met |
 | Full-slot reply | 262 cycles | 262 | bench `workload` | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10 cycles, spread 0 | bench `workload` | met |
-| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement and on the final database (port registers at most 60.6 um from their pins) | run 24, `scripts/check_floorplan.py` | met |
-| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 24 (final netlist), `scripts/scan_shift.py` | met |
-| No unknown control output after reset | four-state simulation | pass on the RTL and the synthesized netlist | run 24, `scripts/xcheck.sh` | met |
-| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.17%, VSS 0.26%, from 308 TopMetal2 feed points each | run 24, sign-off | met |
-| Current density | the kit's DC limits on every supply segment | worst 35.1% (Metal1 rail, VSS) | run 24, `scripts/current_density.py` | met |
-| RC correlation | 10% on 90% of nets over 100 um | 14.0% of 14,966 nets within 10%, median +10.4% (run 24); with the LEF's layer and via resistances in the estimate, 22.9% (median -4.1%) on run 23's databases; no single scale reached 16% in earlier trials. What limits it, from the check's breakdown on run 24's databases: the global-route length is 1.05 to 1.57 times the routed length (10% to 90% of nets), and one factor brings at most 56.7% of nets within 10% of it; the net capacitance, at most 29.4% | runs 23 and 24, `scripts/rc_correlation.py` | not met |
-| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.087 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[0]` to `register_write_q[0]`), 824 endpoints, none below 0 | run 24, `scripts/crossing_hold.py` | met |
-| DRC | clean | no marker in the kit's main rule tables (run 24); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on run 23's GDS (155 minutes) nor on run 24's (140 minutes) | runs 23 and 24 | met, main and extra rules |
-| LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 24 | met |
-| Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, and antenna figures on every signal pin of the LEF. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks two gates at a cumulative ratio of 200.87 and 200.93 against 200 (OpenROAD reads 198.27 and 199.90); they are left as they are | run 24, sign-off; the stricter deck on run 24's GDS | met; two gates over the stricter reading by under 0.5% |
-| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 24, sign-off | met |
+| Floorplan rules (pins, keep-outs, channel, port registers, capture strips, chains, routing layers) | as planned | all pass at placement and on the final database (port registers at most 60.6 um from their pins) | run 25, `scripts/check_floorplan.py` | met |
+| Scan shift through every chain | every bit through, zeros through every synchronizer flop | pass | run 25 (final netlist), `scripts/scan_shift.py` | met |
+| No unknown control output after reset | four-state simulation | pass on the RTL and the synthesized netlist | run 25, `scripts/xcheck.sh` | met |
+| Static IR drop | 3% per rail, 1% of it for the block | VDD 0.17%, VSS 0.26%, from 308 TopMetal2 feed points each | run 25, sign-off | met |
+| Current density | the kit's DC limits on every supply segment | worst 35.1% (Metal1 rail, VSS) | run 25, `scripts/current_density.py` | met |
+| RC correlation | 10% on 90% of nets over 100 um | 14.6% of 14,990 nets within 10%, median +9.5% (run 25; run 24: 14.0%); with the LEF's layer and via resistances in the estimate, 22.9% (median -4.1%) on run 23's databases; no single scale reached 16% in earlier trials. What limits it, from the check's breakdown on run 25's databases: the global-route length is 1.05 to 1.57 times the routed length (10% to 90% of nets), and one factor brings at most 56.9% of nets within 10% of it; the net capacitance, at most 29.9% (run 24: 56.7% and 29.4%) | runs 23 to 25, `scripts/rc_correlation.py` | not met |
+| Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.084 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[0]` to `register_write_q[0]`), 824 endpoints, none below 0 | run 25, `scripts/crossing_hold.py` | met |
+| DRC | clean | no marker in the kit's main rule tables (runs 24 and 25); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on run 23's GDS (155 minutes) nor on run 24's (140 minutes); run 25's GDS, whose routing differs by its antenna diodes, was not checked with them | runs 23 to 25 | met for the main rules; the extra rules met on runs 23 and 24 |
+| LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 25 | met |
+| Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, antenna figures on every signal pin of the LEF, and the cumulative ratios repaired to 10% under the kit's limits. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks no gate on run 25's GDS; on run 24's, before the margin, it marked two at cumulative ratios of 200.87 and 200.93 against 200 | run 25, sign-off and the stricter deck | met |
+| Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 25, sign-off | met |
 
 ## Layout of the repository
 
@@ -79,7 +87,7 @@ at 8 threads; it took 85 minutes.
 | `scripts/` | the project's own checks (floorplan rules, and the others listed below) |
 | `signoff/` | sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | specification, interface, integration notes and design review (reStructuredText) |
-| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run 24 |
+| `runs/` | the runs table, a record of each run that decided something, and `signoff.csv`, the figures that `signoff run --record` wrote in run 25 |
 
 ## Tools
 
@@ -127,7 +135,7 @@ earlier and slower machine, took three to four hours.
 
 The outline is frozen at 2201.28 x 1375.92 um of core (die 2208.96 x
 1383.48 um, 3,056,052 um2), taken from run 08's global-routing database at
-49.8%; run 24's final database is at 51.8%.
+49.8%; the final databases of runs 24 and 25 are at 51.8%.
 
 The flow repairs setup and hold after placement, after the clock tree and at
 global routing, where hold repair is bounded to 0.5% of the instances a
@@ -150,7 +158,12 @@ a buffer each; a dummy load that the tree builder leaves on a leaf net does
 not keep it from the split (it did in run 20). The detailed router keeps
 cuts of different nets 0.23 um apart on Via1 to Via4, 10 nm over the kit's
 spacing, because the kit's Magic reading merges cuts at exactly 0.22 um into
-one contact, which was the LVS short of runs 18 and 19.
+one contact, which was the LVS short of runs 18 and 19. Every stage works to
+cumulative antenna ratios 10% under the kit's, and writes its database with
+the kit's values: OpenROAD's repair margin covers the partial ratios only,
+and it reads gate areas from the LEF, so without this two gates of run 24
+came out just over the limit in a stricter reading of the kit's deck
+(`runs/25_antenna_margin.rst`).
 
 The ECO stage works in two rounds with the flow's extraction between them
 (`6_eco`, then `6_final`). Each round repairs setup by resizing cells only,
@@ -160,7 +173,10 @@ over 0.18 ns (slow corner) the next larger cell of its kind, with a buffer
 beside a signal driver that has none, splits the leaf net of a tree buffer
 that has none into groups of at most 100 um with a buffer each, and repairs
 hold. It then reroutes what it changed and gives the nets that the reroute
-leaves over the antenna ratio a diode, up to two rounds. Setup repair adds no buffer, because timing repair
+leaves over the antenna ratio a diode, up to two rounds. The incremental
+global route of those nets, and the antenna repair's, may end with a little
+overflow (one track in one cell in run 25); the router's table stays in the
+stage log, and the detailed router takes the detour. Setup repair adds no buffer, because timing repair
 on extracted parasitics does not see the wires of a net that a buffer
 splits (`runs/20_transition_split_eco.rst`).
 
