@@ -130,6 +130,10 @@ diffusion area of its driver or diode (``ANTENNADIFFAREA``), and the block's
 routed wire on each layer (``ANTENNAPARTIALMETALAREA``). OpenROAD's abstract
 writer gives none of these; the flow adds them from the final database.
 
+Inside the block the flow repairs cumulative antenna ratios to 10% under the
+kit's limits. A copy of the kit's antenna deck that does not count a driver
+joined only through a higher metal marked no gate in the GDS of run 25.
+
 Power
 -----
 
