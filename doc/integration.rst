@@ -148,8 +148,9 @@ array at every crossing with a TopMetal1 strap of the same net. The block's
 drop analysis is fed at exactly these crossings. Of the 3% static drop
 allowed on each rail, 1% is the block's, from the crossings to its cells, and
 2% is the chip's, from the pads to the crossings, at the block's current. The
-block's current comes from the sign-off power figure of its ``workload`` run,
-which is not yet available. The TopMetal1 straps carry only the block's own
+block's current comes from the sign-off power figure of its ``workload`` run:
+47.54 mW at the typical corner (1.20 V, 25 C) in run 25, about 39.6 mA, with
+all eight lanes receiving and replying. The TopMetal1 straps carry only the block's own
 current and must not be used to feed anything else.
 
 Scan
