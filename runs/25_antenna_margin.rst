@@ -115,3 +115,21 @@ GDS (deep mode, 2 threads, 15 minutes, the same 33 rule steps as on run
 .. code-block:: text
 
    antenna.lyrdb: 0 items (run 24: 18 items on two gates)
+
+Run 26: the same from a clean checkout
+--------------------------------------
+
+``make signoff`` on a clean clone of d8c9e7d, at 8 threads, with an empty
+build folder, took 85 minutes and ended in ``SIGNOFF PASS``. Every stage
+timing line, the ECO's counts (218 nets rerouted, one antenna round) and the
+sign-off figures that ``signoff run --record`` writes to
+``runs/signoff.csv`` came out the same as in run 25, as did the project
+checks (``rc_correlation`` again 14.6%, its only miss). The final GDS
+differs from run 25's only from byte 18 on, where its header carries the
+write date; the rest was not compared.
+
+.. code-block:: text
+
+   real    84m35.132s
+   SIGNOFF PASS trg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   setup_slack_ns=0.25953 hold_slack_ns=0.075831 cell_area_um2=9.3243e+05 power_mw=47.544

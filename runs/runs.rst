@@ -282,6 +282,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 47,241 (placement)
      - 795,828 (placement); 932,433 (sign-off)
      - 47.3% (placement), 51.8% (final)
+   * - 26
+     - fa7a3db
+     - 6
+     - ``make signoff`` from a clean checkout of d8c9e7d (SIGNOFF PASS, the same figures as run 25)
+     - +0.613 (placement), +0.588 (clock tree), +0.254 (global routing), -0.282 (routed, extracted), +0.113 (final, extracted), +0.260 (sign-off)
+     - 0.0 at every stage but routed (-8.9)
+     - -0.210, +0.080, +0.075, -0.003, +0.049, +0.076 (sign-off)
+     - 0 (global routing); 1 in the ECO's incremental route
+     - 0 (router); sign-off: SIGNOFF PASS, 28 checks
+     - 47,241 (placement)
+     - 795,828 (placement); 932,433 (sign-off)
+     - 47.3% (placement), 51.8% (final)
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,

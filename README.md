@@ -13,9 +13,10 @@ and frames over an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The block is **signed off**: run 25, a build of the current flow from a
-clean clone whose ECO stage was redone after two script changes, ended in
-`SIGNOFF PASS` from the installed `signoff` command, in both modes at the
+The block is **signed off**: run 26, `make signoff` from a clean checkout of
+commit d8c9e7d, ended in `SIGNOFF PASS` with the same figures as run 25, a
+build of the same flow whose ECO stage was redone after two script changes.
+Both ended in `SIGNOFF PASS` from the installed `signoff` command, in both modes at the
 slow, typical and fast corners with every group of checks (setup +0.260 ns,
 hold +0.076 ns, worst clock slew 101.5 ps against 150 ps, no electrical
 miss, DRC main rules and LVS clean, no antenna net, IR drop 0.17% on VDD and
@@ -45,7 +46,11 @@ Figures name the run that made them (see `runs/runs.rst`,
 commit 44580ac on an empty build folder, at 8 threads; it took 85 minutes.
 Run 25 is a build of commit 8defc00 in a clean clone at 8 threads on an
 empty build folder, stopped twice in the ECO stage and taken on from there
-with the ECO script of d8c9e7d; its flow files are those of d8c9e7d.
+with the ECO script of d8c9e7d; its flow files are those of d8c9e7d. Run 26
+is `make signoff` in a clean clone of d8c9e7d at 8 threads, in 85 minutes:
+it wrote the same sign-off figures (`runs/signoff.csv`) and the same stage
+timings and project-check results as run 25, so every row that names run 25
+holds for run 26.
 
 | Target | Required | Measured | Run | Status |
 | --- | --- | --- | --- | --- |
