@@ -14,9 +14,9 @@ and frames over an AXI4-Lite slave.
 ![routed layout](runs/trg_routed.png)
 
 The block is **signed off**: run 26, `make signoff` from a clean checkout of
-commit d8c9e7d, ended in `SIGNOFF PASS` with the same figures as run 25, a
-build of the same flow whose ECO stage was redone after two script changes.
-Both ended in `SIGNOFF PASS` from the installed `signoff` command, in both modes at the
+commit d8c9e7d, and run 25, a build of the same flow whose ECO stage was
+redone after two script changes, both ended in `SIGNOFF PASS` from the
+installed `signoff` command with the same figures, in both modes at the
 slow, typical and fast corners with every group of checks (setup +0.260 ns,
 hold +0.076 ns, worst clock slew 101.5 ps against 150 ps, no electrical
 miss, DRC main rules and LVS clean, no antenna net, IR drop 0.17% on VDD and
