@@ -33,7 +33,8 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
-  scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan
+  scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
+  antenna_strict
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -198,7 +199,8 @@ signoff:
 	status=0; \
 	signoff run signoff/$(DESIGN).toml --record > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
-	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold || status=1; \
+	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
+	  antenna_strict || status=1; \
 	exit $$status
 
 # constraints and taps on the placed database, every mode and corner
@@ -254,6 +256,11 @@ current_density: $(BUILD)/6_final.odb
 crossing_hold: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/crossing_hold.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --build build/crossing_hold --threads 4
+
+# the kit's antenna deck without its allowance for a driver that only a
+# higher metal joins, on the final GDS
+antenna_strict: $(BUILD)/6_final.gds
+	$(PYTHON) scripts/antenna_strict.py --gds $(BUILD)/6_final.gds --build build/antenna_strict --threads 2
 
 clean:
 	rm -rf $(BUILD) $(TECH_DIR)

@@ -133,3 +133,22 @@ write date; the rest was not compared.
    real    84m35.132s
    SIGNOFF PASS trg: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
    setup_slack_ns=0.25953 hold_slack_ns=0.075831 cell_area_um2=9.3243e+05 power_mw=47.544
+
+The stricter reading as a project check
+---------------------------------------
+
+``scripts/antenna_strict.py`` (``make antenna_strict``, now part of
+``make signoff``'s project checks) makes the same run-time copy of the
+kit's deck in the build folder, checks that each edit matched the kit's
+text exactly once, runs it with KLayout at 2 threads and fails on any
+marker, on a missing or unreadable report, or on a report without rule
+categories. Run by hand on the final GDS of run 24 it failed, and on run
+26's it passed, each in about 15 minutes:
+
+.. code-block:: text
+
+   run 24: antenna_strict: 49 rule categories, 18 markers
+           antenna_strict:   Ant.b_Metal3 polygon: (587.28,168.66;587.28,169.3;587.41,169.3;587.41,168.66) [#sum_m1_m3] float: 200.867463617
+           antenna_strict: FAIL
+   run 26: antenna_strict: 31 rule categories, 0 markers
+           antenna_strict: PASS

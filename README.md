@@ -77,7 +77,7 @@ holds for run 26.
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.084 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[0]` to `register_write_q[0]`), 824 endpoints, none below 0 | run 25, `scripts/crossing_hold.py` | met |
 | DRC | clean | no marker in the kit's main rule tables (runs 24 and 25); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on run 23's GDS (155 minutes) nor on run 24's (140 minutes); run 25's GDS, whose routing differs by its antenna diodes, was not checked with them | runs 23 to 25 | met for the main rules; the extra rules met on runs 23 and 24 |
 | LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 25 | met |
-| Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, antenna figures on every signal pin of the LEF, and the cumulative ratios repaired to 10% under the kit's limits. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks no gate on run 25's GDS; on run 24's, before the margin, it marked two at cumulative ratios of 200.87 and 200.93 against 200 | run 25, sign-off and the stricter deck | met |
+| Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, antenna figures on every signal pin of the LEF, and the cumulative ratios repaired to 10% under the kit's limits. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks no gate on the GDS of runs 25 and 26; on run 24's, before the margin, it marked two at cumulative ratios of 200.87 and 200.93 against 200 | runs 25 and 26, sign-off and `scripts/antenna_strict.py` | met |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 25, sign-off | met |
 
 ## Layout of the repository
@@ -129,13 +129,18 @@ the control outputs after each reset (`make xcheck`), the per-stage setup WNS
 record (`make stage_wns`), RC correlation at global routing
 (`make rc_correlation`), current density on the supply grid
 (`make current_density`), utilization and aspect ratio of the final
-database (`make final_floorplan`) and hold at every endpoint between
-`core_clk` and `axi_clk` (`make crossing_hold`). `tests/run_bench.sh [RUN]`
+database (`make final_floorplan`), hold at every endpoint between
+`core_clk` and `axi_clk` (`make crossing_hold`), and a stricter reading of
+the kit's antenna deck on the final GDS (`make antenna_strict`, a run-time
+copy of the deck that does not count a driver that only a higher metal
+joins; it fails on any marker). `tests/run_bench.sh [RUN]`
 runs the bench alone. A whole `make signoff` took 85 minutes on 8 threads
 in run 24: synthesis to placement 4 minutes, the clock stage 5, global
 routing 3, the route stage 36, the two ECO rounds with their extractions
 18, GDS, views and the sign-off command about 16, and the project's checks
-3 (run 23: 74 minutes, with less else running on the machine). Runs 20 and 21, on an
+3 (run 23: 74 minutes, with less else running on the machine). The
+stricter antenna check joined `make signoff` after run 26; run by itself on
+the GDS of runs 24 and 26 it took about 15 minutes each. Runs 20 and 21, on an
 earlier and slower machine, took three to four hours.
 
 The outline is frozen at 2201.28 x 1375.92 um of core (die 2208.96 x
