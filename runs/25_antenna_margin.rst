@@ -124,9 +124,10 @@ build folder, took 85 minutes and ended in ``SIGNOFF PASS``. Every stage
 timing line, the ECO's counts (218 nets rerouted, one antenna round) and the
 sign-off figures that ``signoff run --record`` writes to
 ``runs/signoff.csv`` came out the same as in run 25, as did the project
-checks (``rc_correlation`` again 14.6%, its only miss). The final GDS
-differs from run 25's only from byte 18 on, where its header carries the
-write date; the rest was not compared.
+checks (``rc_correlation`` again 14.6%, its only miss). The two final GDS
+files have the same size and differ in 1,272 bytes, all within the first
+822 kB, where the library and cell headers carry their write dates; those
+bytes were not decoded.
 
 .. code-block:: text
 
@@ -152,3 +153,15 @@ categories. Run by hand on the final GDS of run 24 it failed, and on run
            antenna_strict: FAIL
    run 26: antenna_strict: 31 rule categories, 0 markers
            antenna_strict: PASS
+
+The kit's extra rules on this run's GDS
+---------------------------------------
+
+The copy of ``signoff/trg.toml`` with ``extra_rules = true`` used for runs
+23 and 24, run as ``signoff run --only drc --out`` on a folder of its own
+against run 25's final GDS, read 862 KLayout rules and passed in 7,965 s:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 7965 s
+   deck pass ran 862 KLayout rules; markers in .../drc_extra25/out/drc

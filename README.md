@@ -19,7 +19,8 @@ redone after two script changes, both ended in `SIGNOFF PASS` from the
 installed `signoff` command with the same figures, in both modes at the
 slow, typical and fast corners with every group of checks (setup +0.260 ns,
 hold +0.076 ns, worst clock slew 101.5 ps against 150 ps, no electrical
-miss, DRC main rules and LVS clean, no antenna net, IR drop 0.17% on VDD and
+miss, DRC main rules and LVS clean, no antenna net, the kit's extra DRC
+rules clean on run 25's GDS in a separate run, IR drop 0.17% on VDD and
 0.26% on VSS), and every stage met its setup margin (+0.613 ns after
 placement, +0.588 ns after the clock tree, +0.254 ns after global routing).
 Run 24, one `make signoff` from a clean checkout of the flow before the
@@ -75,7 +76,7 @@ holds for run 26.
 | Current density | the kit's DC limits on every supply segment | worst 35.1% (Metal1 rail, VSS) | run 25, `scripts/current_density.py` | met |
 | RC correlation | 10% on 90% of nets over 100 um | 14.6% of 14,990 nets within 10%, median +9.5% (run 25; run 24: 14.0%); with the LEF's layer and via resistances in the estimate, 22.9% (median -4.1%) on run 23's databases; no single scale reached 16% in earlier trials. What limits it, from the check's breakdown on run 25's databases: the global-route length is 1.05 to 1.57 times the routed length (10% to 90% of nets), and one factor brings at most 56.9% of nets within 10% of it; the net capacitance, at most 29.9% (run 24: 56.7% and 29.4%) | runs 23 to 25, `scripts/rc_correlation.py` | not met |
 | Hold between `core_clk` and `axi_clk` | listed at every endpoint, no violation | worst +0.084 ns (fast, `axi_clk` to `core_clk`, `req_wstrb[0]` to `register_write_q[0]`), 824 endpoints, none below 0 | run 25, `scripts/crossing_hold.py` | met |
-| DRC | clean | no marker in the kit's main rule tables (runs 24 and 25); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on run 23's GDS (155 minutes) nor on run 24's (140 minutes); run 25's GDS, whose routing differs by its antenna diodes, was not checked with them | runs 23 to 25 | met for the main rules; the extra rules met on runs 23 and 24 |
+| DRC | clean | no marker in the kit's main rule tables (runs 24 to 26); the extra rules are left out of `make signoff` (`decks.extra_rules = false`), as a release of over 10,000 cells does, because they take hours on this die: run separately (`signoff run --only drc` with `extra_rules = true`, 862 rules), they left no marker on the GDS of run 23 (155 minutes), run 24 (140 minutes) or run 25 (133 minutes) | runs 23 to 26 | met, main and extra rules |
 | LVS | clean | clean (runs 18 and 19 had one short, two pin vias at exactly the Via1 spacing, which the router now keeps 10 nm further apart) | run 25 | met |
 | Antennas | clean | no violation; a diode on each of the 293 data inputs that the logic reads, antenna figures on every signal pin of the LEF, and the cumulative ratios repaired to 10% under the kit's limits. A stricter copy of the kit's deck, which does not count a driver that only a higher metal joins, marks no gate on the GDS of runs 25 and 26; on run 24's, before the margin, it marked two at cumulative ratios of 200.87 and 200.93 against 200 | runs 25 and 26, sign-off and `scripts/antenna_strict.py` | met |
 | Bench, coverage, mutants, gate-level simulation, equivalence | pass, coverage at least 90% | all pass; coverage 98.9% of lines and 98.4% of branches | run 25, sign-off | met |
