@@ -126,8 +126,8 @@ sign-off figures that ``signoff run --record`` writes to
 ``runs/signoff.csv`` came out the same as in run 25, as did the project
 checks (``rc_correlation`` again 14.6%, its only miss). The two final GDS
 files have the same size and differ in 1,272 bytes, all within the first
-822 kB, where the library and cell headers carry their write dates; those
-bytes were not decoded.
+822 kB. Those bytes were not decoded; a GDS stream carries write dates in
+its library and cell headers, which would account for them.
 
 .. code-block:: text
 
