@@ -98,6 +98,17 @@ proc place_port_row {ports edge centre pitch layers} {
   return [list $start [expr {$start + ($count - 1) * $pitch}]]
 }
 
+# Return instances once each, ordered by name. A handle's string is its
+# memory address, which the host's allocator sets, so handles are never
+# sorted themselves.
+proc sort_by_name {insts} {
+  set named {}
+  foreach inst $insts {
+    dict set named [$inst getName] $inst
+  }
+  return [lmap name [lsort [dict keys $named]] {dict get $named $name}]
+}
+
 # Return the port registers of a port: the nearest flops that an input
 # reaches, or that reach an output, through at most six gates (an enable
 # multiplexer, a handshake, or the inverters around a flop that resets to 1).
@@ -140,7 +151,7 @@ proc port_flops {port} {
     }
     set nets $next
   }
-  return [lsort -unique $found]
+  return [sort_by_name $found]
 }
 
 # Place each instance below or above the pin it serves, given as pairs of
@@ -235,9 +246,10 @@ proc create_guide {name type box insts} {
   $region setRegionType $type
   odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
   set group [odb::dbGroup_create $region $name]
-  foreach inst [lsort -unique $insts] {
+  set members [sort_by_name $insts]
+  foreach inst $members {
     $group addInst $inst
   }
   puts [format "floorplan: guide %s %s %.1f %.1f %.1f %.1f, %d instances" \
-    $name [string tolower $type] $x1 $y1 $x2 $y2 [llength [lsort -unique $insts]]]
+    $name [string tolower $type] $x1 $y1 $x2 $y2 [llength $members]]
 }
