@@ -31,7 +31,7 @@ export FLOW_LIB := flow/lib
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
-COMMON := $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl flow/lib/defaults.tcl flow/lib/common.tcl
+COMMON := $(TECH_FILE) $(SETUP_FILE) flow/lib/VERSION flow/lib/kit.tcl flow/lib/defaults.tcl flow/lib/common.tcl
 CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 
@@ -58,10 +58,10 @@ tech: $(TECH_FILE)
 
 # synthesis
 $(BUILD)/1_synth.hash: FORCE $(TECH_FILE)
-	$(call input_hash,$(RTL_FILES),$(RTL_FILES) flow/lib/synth.tcl $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl)
+	$(call input_hash,$(RTL_FILES),$(RTL_FILES) flow/lib/VERSION flow/lib/synth.tcl $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
-	@grep '^synthesis:' $(BUILD)/1_synth.log
+	@grep -E '^(synthesis|flow):' $(BUILD)/1_synth.log
 synth: $(BUILD)/1_synth.v
 
 # floorplan, macros, pins, scan flops and power grid

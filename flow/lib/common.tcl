@@ -8,6 +8,12 @@ source $::env(SETUP_FILE)
 set build $::env(BUILD_DIR)
 set_thread_count $block(threads)
 
+# print the flow library's version
+set handle [open $::env(FLOW_LIB)/VERSION]
+set flow(version) [string trim [read $handle]]
+close $handle
+puts "flow: library $flow(version)"
+
 # Repair hold to a margin in every stage, to leave room for the difference
 # between the flow's parasitics and sign-off's extraction at the fast corner.
 set flow(hold_margin) 0.08

@@ -2,6 +2,7 @@
 
 import argparse
 import sys
+from pathlib import Path
 
 import klayout.db as kdb
 
@@ -15,6 +16,9 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True, help="cell and macro layouts")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+
+    # print the flow library's version
+    print(f"flow: library {Path(__file__).with_name('VERSION').read_text().strip()}")
 
     # Read the DEF with absolute LEF paths, so that no path counts from the
     # DEF's folder and no via is lost.

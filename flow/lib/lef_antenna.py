@@ -17,6 +17,7 @@ usage: openroad -python -no_init -no_splash -exit lef_antenna.py DB LEF_IN LEF_O
 
 import re
 import sys
+from pathlib import Path
 
 import odb
 
@@ -74,6 +75,10 @@ def main():
     if len(sys.argv) != 4:
         fail("usage: lef_antenna.py DB LEF_IN LEF_OUT")
     database, lef_in, lef_out = sys.argv[1:]
+
+    # print the flow library's version
+    print(f"flow: library {Path(__file__).with_name('VERSION').read_text().strip()}", flush=True)
+
     db = odb.dbDatabase.create()
     odb.read_db(db, database)
     block = db.getChip().getBlock()

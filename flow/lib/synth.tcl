@@ -5,6 +5,11 @@ source $::env(TECH_FILE)
 source $::env(FLOW_LIB)/kit.tcl
 source $::env(SETUP_FILE)
 
+# print the flow library's version
+set handle [open $::env(FLOW_LIB)/VERSION]
+puts "flow: library [string trim [read $handle]]"
+close $handle
+
 set out $::env(BUILD_DIR)
 set slow_lib $tech(lib,slow)
 set dont_use {}

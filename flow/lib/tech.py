@@ -154,6 +154,9 @@ def main():
     parser.add_argument("output")
     args = parser.parse_args()
 
+    # print the flow library's version
+    print(f"flow: library {Path(__file__).with_name('VERSION').read_text().strip()}")
+
     kit = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2"
     stdcell = kit / "libs.ref/sg13g2_stdcell"
     tech_lef = stdcell / "lef/sg13g2_tech.lef"
