@@ -38,7 +38,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
-  antenna_strict supply_current clock_skew check_views
+  antenna_strict supply_current clock_skew check_views manifest
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -197,6 +197,16 @@ views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(c
 	@rm -f $(VIEWS)/$(DESIGN)_model.sdc
 	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/*.sdc $(VIEWS)/*.v $(VIEWS)/*.gds
 
+# Record the commit, versions, kit, host and the hash of every stage output.
+# PARTIAL=1 lists the outputs that a partial build lacks as missing.
+MANIFEST ?= $(BUILD)/run_manifest.txt
+MANIFEST_KIT_FILES := $(KIT_FILES) $(GDS_LEFS) $(GDS_CELLS) $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+  $(foreach macro,$(MACROS),$(wildcard $(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_*.lib))
+manifest:
+	@$(PYTHON) scripts/run_manifest.py --build $(BUILD) --tech $(TECH_FILE) --design $(DESIGN) --setup $(SETUP_FILE) \
+	  --kit $(KIT) --kit-files $(MANIFEST_KIT_FILES) --yosys $(YOSYS) --openroad $(OPENROAD) \
+	  --klayout-python $(KLAYOUT_PYTHON) --out $(MANIFEST) $(if $(PARTIAL),--partial)
+
 # each view against the final database it comes from
 .PHONY: check_views
 check_views:
@@ -208,6 +218,7 @@ check_views:
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views power_sources
+	$(MAKE) manifest
 	status=0; \
 	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
