@@ -38,7 +38,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
-  antenna_strict supply_current clock_skew check_views manifest
+  antenna_strict supply_current clock_skew check_views manifest tags
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -225,6 +225,11 @@ signoff:
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
 	  antenna_strict supply_current clock_skew check_views || status=1; \
 	exit $$status
+
+# Create the annotated tags of every release in the table, in a clone.
+RELEASES ?= releases.csv
+tags:
+	$(PYTHON) scripts/make_tags.py $(RELEASES)
 
 # Rewrite runs/signoff.csv from a full sign-off run, after a deliberate
 # change of the design or the flow, so that the record check judges later
