@@ -320,6 +320,20 @@ differ from that build's. A build folder under another path does not
 serve, because the paths are part of the hash. Results repeat exactly at a
 fixed thread count, so compare runs at the same ``block(threads)``.
 
+The library's version is in ``flow/lib/VERSION``, and every stage log
+prints it (``flow: library 1.1``). The file is an input of every stage, so
+raise the version with each change to the library, and a build with the new
+version reruns from synthesis. ``make manifest`` writes
+``build/<block>/run_manifest.txt`` with the commit, the library version,
+``block(threads)``, the tool versions, one hash over the kit files that the
+flow reads, the host and the sha256 of every stage output, and
+``make signoff`` writes it after the views. To find where two runs part,
+compare their manifests: the first output whose hash differs is the first
+stage that changed. A SPEF or GDS file also gets a ``dateless`` hash
+without its write dates, because those differ from run to run (runs 28 and
+29 agree in every output on that hash). A missing output fails the target,
+and ``make manifest PARTIAL=1`` lists it as ``missing`` instead.
+
 A new block
 -----------
 

@@ -65,7 +65,7 @@ def main():
         release_tag = (f"v{entry['release']}", entry["commit"],
                        f"trg {entry['release']}, run {entry['release_run']}: {entry['verdict']}")
         flow_tag = (f"flow-{entry['flow_library']}", entry["flow_commit"],
-                    f"trg flow library {entry['flow_library']}, as built in release {entry['release']}")
+                    f"trg flow library {entry['flow_library']}, of release {entry['release']}")
         for name, commit, message in (release_tag, flow_tag):
             if name in wanted and wanted[name][0] != commit:
                 fail(f"{name} is asked for on {wanted[name][0]} and on {commit}")

@@ -72,6 +72,33 @@ def sha256(path):
     return digest.hexdigest()
 
 
+def dateless_sha256(path):
+    """sha256 without the write dates of a SPEF header or of GDS library and structure records."""
+    data = bytearray(Path(path).read_bytes())
+    if path.suffix == ".spef":
+        start = data.find(b"\n*DATE ", 0, 4096)
+        if start < 0:
+            fail(f"no *DATE line in the header of {path}")
+        end = data.find(b"\n", start + 1)
+        del data[start:end]
+        return hashlib.sha256(data).hexdigest()
+
+    # Clear BGNLIB and BGNSTR, whose twelve numbers are the write and
+    # modification dates.
+    position = 0
+    while position + 4 <= len(data):
+        length = (data[position] << 8) | data[position + 1]
+        kind = data[position + 2]
+        if length < 4:
+            fail(f"{path}: GDS record of {length} bytes at byte {position}")
+        if kind in (0x01, 0x05):
+            data[position + 4:position + length] = bytes(length - 4)
+        position += length
+        if kind == 0x04:
+            return hashlib.sha256(data[:position]).hexdigest()
+    fail(f"{path}: no ENDLIB record")
+
+
 def first_line(command):
     """First non-empty line that a command prints, or None when it cannot run."""
     try:
@@ -226,7 +253,12 @@ def main():
     say(f"hashing {len(outputs) + 1} stage outputs")
     stage_files = [("tech.tcl", Path(args.tech))] + [(name, build / name) for name in outputs]
     for name, path in stage_files:
-        lines.append(f"output {name} {sha256(path) if path.is_file() else 'missing'}")
+        if not path.is_file():
+            lines.append(f"output {name} missing")
+        elif path.suffix in (".spef", ".gds"):
+            lines.append(f"output {name} {sha256(path)} dateless {dateless_sha256(path)}")
+        else:
+            lines.append(f"output {name} {sha256(path)}")
 
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
