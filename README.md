@@ -81,13 +81,40 @@ checkout and lets the record check judge.
 
 Open: the RC correlation target.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`, on the commit that follows run 29's record
-with the design review's closing rows. Its flow library, RTL and sign-off
-configuration are those of commit 2347995, tagged `flow-1.0`, which run 29
-ran. The commits after 2347995 change documents and run records only. Everything still open is listed in
-`signoff/pending` and above.
+Every release is a row of `releases.csv`, with the full commit hashes:
+
+| Release | Commit | Flow library | Flow commit | Release run | Verdict | Open |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | 765dbf8 | 1.0 | 2347995 | 29 | SIGNOFF PASS on its own machine; not signed off | rc_correlation: 24.2% of nets within 10% against 90% (run 28); a rebuild on another machine of the same kind failed the record check |
+
+Release 1.0 is commit 765dbf8, which follows run 29's record with the
+design review's closing rows. Its flow library, RTL and sign-off
+configuration are those of commit 2347995, which run 29 ran. Run 29's
+`make signoff` ended in `SIGNOFF PASS` on its own machine, with the lock
+and record checks judging. The block is not signed off while the
+`rc_correlation` row in `signoff/pending` stays open.
+
+A later `make signoff` of 765dbf8 on another machine of the same kind
+ended in `SIGNOFF FAIL` on the record check alone (13,282 excepted
+endpoints against the 13,264 recorded, and 5.1892e6 um of wire against
+5.0786e6 um). That rebuild parts from run 28 at the floorplan stage,
+because the floorplan ordered registers by their handles, which are memory
+addresses. Commit 3bf92e0 orders them by instance name, so the flow library
+after release 1.0 is version 1.1.
+
+A clone carries branch `main` and no tags. `make tags` creates them from
+the table: an annotated `v<release>` on the release commit and
+`flow-<flow library>` on the flow commit. It checks every commit first, so
+a commit that the clone lacks fails the command before any tag is made. A
+tag already on the same commit is kept, and one on another commit fails.
+
+The flow library's version is in `flow/lib/VERSION`, and every stage log
+prints it (`flow: library 1.1`). `make signoff` leaves
+`build/trg/run_manifest.txt` with the commit, the tool versions, the kit,
+the host and the hash of every stage output, and each run record carries
+it. Runs 28 and 29 came before the manifest.
 
 ## Layout of the repository
 
@@ -131,8 +158,11 @@ the flow through global placement with its checks, and
 `views`), and each stage is redone only when the content of its inputs
 changes. `make signoff` rebuilds everything from a clean build, runs
 `signoff run signoff/trg.toml` and then the project's own checks. It took
-85 minutes on 8 threads (run 26). `tests/run_bench.sh [RUN]` runs the bench
-alone. `make record` rewrites `runs/signoff.csv` from a full sign-off run
+85 minutes on 8 threads (run 26). It writes `build/trg/run_manifest.txt`
+after the views, which `make manifest` also writes on its own, and
+`make manifest PARTIAL=1` lists what a partial build lacks. `make tags`
+creates the release tags of `releases.csv`. `tests/run_bench.sh [RUN]` runs
+the bench alone. `make record` rewrites `runs/signoff.csv` from a full sign-off run
 after a deliberate change, so that the record check of later runs judges
 against it. The flow itself is described in the specification's
 Implementation section, and the flow guide tells the owner of the next block
