@@ -175,14 +175,21 @@ def main():
     cells_config = read(cell_config)
     excluded = read(pnr_exclude).split()
 
-    # pick the corner libraries
+    # Pick the corner libraries by the kit's file names, from the platform
+    # copy that sign-off reads. The kit's own revision (0.1.4) gives every
+    # input pin a capacitance range of about 9% either way, whose upper end
+    # OpenSTA takes for setup and lower end for hold, so on run 28's final
+    # database the flow read setup 0.144 ns and hold 0.023 ns below sign-off.
+    if "FLOW_HOME" not in os.environ:
+        sys.exit("tech: FLOW_HOME is not set, so the Liberty that sign-off reads can't be found")
+    platform_libs = Path(os.environ["FLOW_HOME"]) / "platforms/ihp-sg13g2/lib"
     libs = {}
     for role in ("slow", "fast", "typ"):
         found = re.search(r"(\S*/sg13g2_stdcell_%s_\w+\.lib)" % role, config)
         if not found:
             sys.exit(f"tech: no {role} stdcell Liberty in {flow_config}")
         name = Path(found.group(1)).name
-        libs[role] = stdcell / "lib" / name
+        libs[role] = platform_libs / name
         if not libs[role].exists():
             sys.exit(f"tech: {libs[role]} is missing")
     lib_cells = liberty_cells(read(libs["typ"]))
