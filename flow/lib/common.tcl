@@ -130,11 +130,24 @@ proc read_flow_constraints {} {
 }
 
 # Open a stage's database with its libraries, constraints and settings.
-proc load_stage {odb {transition_limit 1}} {
+proc load_stage {odb {transition_limit 1} {spef ""}} {
   read_libraries
   puts "flow: reading $odb"
   read_db $odb
+  apply_stage_settings $transition_limit $spef
+}
+
+# Apply the constraints and settings of a stage to the database in memory.
+# Given the path of a stage's SPEF files without the corner, read them before
+# the constraints and again after, as sign-off does. The port budgets take
+# their reference register from the clock arrivals when the constraints are
+# read, and without the wires there the tx_symbol outputs of run 28's final
+# database read 0.038 ns more hold slack than at sign-off.
+proc apply_stage_settings {{transition_limit 1} {spef ""}} {
   tighten_antenna_rules
+  if {$spef ne ""} {
+    read_stage_spef $spef
+  }
   read_flow_constraints
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
@@ -144,6 +157,17 @@ proc load_stage {odb {transition_limit 1}} {
   set_layers
   if {$transition_limit} {
     set_max_transition $::block(max_transition) [current_design]
+  }
+  if {$spef ne ""} {
+    read_stage_spef $spef
+  }
+}
+
+# Read the slow and fast SPEF files of a stage.
+proc read_stage_spef {spef} {
+  foreach corner {slow fast} {
+    puts "flow: reading ${spef}_$corner.spef for the $corner corner"
+    read_spef -corner $corner ${spef}_$corner.spef
   }
 }
 

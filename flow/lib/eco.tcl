@@ -17,12 +17,8 @@ set input [dict get {1 5_route 2 6_eco} $eco_round]
 set output [dict get {1 6_eco 2 6_final} $eco_round]
 
 set ::clock_tree_built 1
-load_stage $build/$input.odb
+load_stage $build/$input.odb 1 $build/$input
 set top [ord::get_db_block]
-foreach corner {slow fast} {
-  puts "eco: reading $build/${input}_$corner.spef for the $corner corner"
-  read_spef -corner $corner $build/${input}_$corner.spef
-}
 report_parasitic_annotation
 report_stage_timing ${output}_start
 

@@ -2,7 +2,9 @@
 source $::env(FLOW_LIB)/common.tcl
 
 set ::clock_tree_built 1
-load_stage $build/$::env(EXTRACT_STAGE).odb
+read_libraries
+puts "flow: reading $build/$::env(EXTRACT_STAGE).odb"
+read_db $build/$::env(EXTRACT_STAGE).odb
 
 # Extract each corner with the kit's OpenRCX pattern rules, whose wire
 # capacitance is close to the kit's per-layer fit behind the flow's
@@ -28,9 +30,7 @@ puts "extract: wrote $::env(EXTRACT_OUT)_$corner.spef with the kit's pattern rul
 if {![file exists $::env(EXTRACT_OUT)_slow.spef] || ![file exists $::env(EXTRACT_OUT)_fast.spef]} {
   exit
 }
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(EXTRACT_OUT)_$corner.spef
-}
+apply_stage_settings 1 $::env(EXTRACT_OUT)
 report_stage_timing $::env(EXTRACT_STAGE)_extracted
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/$::env(EXTRACT_STAGE)_extracted_electrical.rpt
