@@ -38,7 +38,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
-  antenna_strict supply_current clock_skew check_views
+  antenna_strict supply_current power_breakdown clock_skew check_views
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -212,7 +212,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
-	  antenna_strict supply_current clock_skew check_views || status=1; \
+	  antenna_strict supply_current power_breakdown clock_skew check_views || status=1; \
 	exit $$status
 
 # Rewrite runs/signoff.csv from a full sign-off run, after a deliberate
@@ -288,6 +288,12 @@ supply_current: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/supply_current.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
 	  --build build/supply_current --out build/supply_current/supply_current.csv
+
+# power by clock network, registers, logic, SRAMs and leakage at the power corner
+power_breakdown: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/power_breakdown.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+	  --build build/power_breakdown --out build/power_breakdown/power_breakdown.csv
 
 # skew and insertion delay of each clock after the tree and at sign-off
 clock_skew: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb

@@ -2,20 +2,11 @@
 """trg supply current at each corner"""
 
 import argparse
-import json
-import os
 import re
-import subprocess
 import sys
-import tomllib
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parent.parent
-CORNERS = {"slow": ("slow_1p08V_125C", 1.08), "typ": ("typ_1p20V_25C", 1.20), "fast": ("fast_1p32V_m40C", 1.32)}
-
-
-class Failure(Exception):
-    pass
+from power_session import CORNERS, Failure, power_corner, run, signoff_power
 
 
 def say(text):
@@ -25,24 +16,9 @@ def say(text):
 def corner_power(corner, args, build):
     """Run one OpenROAD session at a corner and return the total power in W."""
     name, _ = CORNERS[corner]
-    spef = Path(args.spef_dir) / f"{name}.spef"
-    for path in (Path(args.odb), spef, Path(args.activity)):
-        if not path.is_file():
-            raise Failure(f"missing file {path}")
+    say(f"{corner}: power on {args.odb} with {name}.spef")
     log = build / f"{corner}.log"
-    environment = dict(os.environ, POWER_CORNER=corner, POWER_ODB=str(args.odb), POWER_SPEF=str(spef),
-                       POWER_ACTIVITY=str(args.activity))
-    for key, value in (("TECH_FILE", "build/tech/tech.tcl"), ("FLOW_LIB", "flow/lib"),
-                       ("SETUP_FILE", "flow/trg/setup.tcl")):
-        environment.setdefault(key, value)
-    say(f"{corner}: power on {args.odb} with {spef.name}")
-    with open(log, "w") as stream:
-        status = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts" / "supply_current.tcl")],
-                                cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
-    text = log.read_text(errors="replace")
-    errors = [line for line in text.splitlines() if line.startswith(("Error", "[ERROR"))]
-    if status != 0 or errors:
-        raise Failure(f"openroad exited with {status} at {corner}, see {log}" + (f": {errors[0]}" if errors else ""))
+    text = run("supply_current.tcl", corner, args.odb, args.spef_dir, args.activity, log)
     found = re.search(rf"^power: {corner} total ([-0-9.eE+]+) W$", text, re.M)
     if not found:
         raise Failure(f"no total power in {log}")
@@ -62,12 +38,8 @@ def main():
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
     try:
-        report = Path(args.report)
-        if not report.is_file():
-            raise Failure(f"missing file {report}")
-        figures = json.loads(report.read_text()).get("figures", {})
-        if "power_mw" not in figures:
-            raise Failure(f"{report} has no power_mw figure")
+        signoff_mw = signoff_power(args.report)
+        power_corner_name = power_corner(args.config)
         rows = []
         for corner, (name, volts) in CORNERS.items():
             watts = corner_power(corner, args, build)
@@ -77,15 +49,10 @@ def main():
             say(f"{corner}: {watts * 1e3:.2f} mW, {watts / volts * 1e3:.2f} mA at {volts:.2f} V")
 
         # The power corner's figure must agree with sign-off's own.
-        power_corner = tomllib.loads(Path(args.config).read_text()).get("power", {}).get("corner")
-        match = [row for row in rows if row[1] == power_corner]
-        if not match:
-            raise Failure(f"{args.config} names no power corner of {', '.join(name for name, _ in CORNERS.values())}")
-        signoff_mw = figures["power_mw"]
-        corner, _, _, milliwatts, _ = match[0]
+        corner, library, _, milliwatts, _ = [row for row in rows if row[0] == power_corner_name][0]
         if abs(milliwatts - signoff_mw) > 0.02 * signoff_mw:
-            raise Failure(f"{corner}: {milliwatts:.2f} mW, not within 2% of sign-off's {signoff_mw:.2f} mW at {power_corner}")
-        say(f"{corner}: {milliwatts:.2f} mW agrees with sign-off's {signoff_mw:.2f} mW at {power_corner}")
+            raise Failure(f"{corner}: {milliwatts:.2f} mW, not within 2% of sign-off's {signoff_mw:.2f} mW at {library}")
+        say(f"{corner}: {milliwatts:.2f} mW agrees with sign-off's {signoff_mw:.2f} mW at {library}")
         with open(args.out, "w") as stream:
             stream.write("corner,library,volts,power_mw,current_ma\n")
             for corner, name, volts, milliwatts, milliamps in rows:
