@@ -14,9 +14,15 @@ MACROS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(shell $(PYTHON) -c 'import klayout.db' > /dev/null 2>&1 && echo $(PYTHON)),\
   $(error no Python with the klayout module: set KLAYOUT_PYTHON or PYTHON_EXE))
 KIT := $(PDK_ROOT)/ihp-sg13g2
+# The cells' Liberty comes from the flow's platform copy, which sign-off
+# reads, not from the kit's newer revision with pin capacitance ranges.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
+export FLOW_HOME
 KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-             $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(PLATFORM_LIBS) \
              $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
              $(KIT)/libs.tech/librelane/config.tcl \
              $(KIT)/libs.tech/librelane/sg13g2_stdcell/config.tcl \
@@ -38,7 +44,7 @@ OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
-  antenna_strict supply_current clock_skew check_views manifest tags
+  antenna_strict supply_current power_breakdown clock_skew check_views manifest tags
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -223,7 +229,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
-	  antenna_strict supply_current clock_skew check_views || status=1; \
+	  antenna_strict supply_current power_breakdown clock_skew check_views || status=1; \
 	exit $$status
 
 # Create the annotated tags of every release in the table, in a clone.
@@ -304,6 +310,12 @@ supply_current: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/supply_current.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
 	  --build build/supply_current --out build/supply_current/supply_current.csv
+
+# power by clock network, registers, logic, SRAMs and leakage at the power corner
+power_breakdown: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/power_breakdown.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+	  --build build/power_breakdown --out build/power_breakdown/power_breakdown.csv
 
 # skew and insertion delay of each clock after the tree and at sign-off
 clock_skew: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb
