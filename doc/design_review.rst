@@ -8,7 +8,8 @@ hazards. Each fault below was shown with a failing case and fixed in the
 plan. Rows R1 to R14 come from the first review, and rows S1 to S4 from a
 second review of the revised plan. Rows C1 to C14 are faults found during
 closure, after the first signed-off runs, in the design, the flow, the
-checks and the documents.
+checks and the documents. Rows K1 to K5 come from a review of the release 1.1
+clock plan before its first trial, by working cases through it.
 
 Bench runs are named as in ``+test=NAME``. Every bench run named below
 passes on the RTL, the synthesized netlist and the final netlist in
@@ -270,3 +271,62 @@ too.
      - ``rc_correlation``, runs 27 and 28. It still fails: 24.2% of nets
        within 10% against 90% in run 28 (14.6% in run 26), because the error
        spreads from net to net, as ``signoff/pending`` states
+   * - K1
+     - The plan budgets 0.21 ns of ``core_clk`` skew at the tree stage (0.17
+       typical, 0.12 fast). The plan's own clock stage, run at 2 threads on
+       the current flow's floorplan with the gathering in global placement,
+       gives 0.418 ns at the slow corner, 0.252 typical and 0.150 fast
+       (mean 1.522, 0.965 and 0.648 ns), over the stage limit of 0.29 ns.
+       Tap nets carry 68 to 259 fF against the 83 fF of the stage table,
+       so the taps alone differ by about 0.1 ns
+     - serious
+     - Budget each level from the loads that the bisection gives, not from
+       a full tree of eight, and balance the taps by their sinks. About 500
+       registers per main tap leave one to eight branch buffers spread over
+       the whole 550 by 417 um region
+     - skew at slow, typical and fast on the first trial's 4_cts, with the
+       load of every net above the leaves
+   * - K2
+     - The growth allowance of 0.06 ns rests on no net below the taps being
+       longer than about 300 um. On the same tree 12 of 13 tap nets, 22 of
+       65 branch nets and 20 of 24 nets inside the large gates' subtrees
+       span more than 300 um (tap mean 539 um, branch up to 690 um). Those
+       are the lengths whose capacitance grew about 1.8 times in run 28. A
+       branch at 149 fF grown to 230 fF goes from 0.204 to 0.248 ns and its
+       slew from 0.133 to 0.195 ns (slow Liberty), over the 0.18 ns limit
+     - serious
+     - Hold every net below the taps to about 300 um (more taps in the main
+       region, or a span limit at the tap and branch levels as well as the
+       leaf), or allow the growth measured on run 28 for nets of 300 to
+       800 um
+     - skew at the tree and at global routing of the first routed trial,
+       growth at most 0.06 ns, and the clock stage's list of net spans
+   * - K3
+     - The read data gate (166 registers) and the reply read gates keep
+       their spread subtrees. Their nets reach 1,164 um, and the latest
+       registers of the tree are ``condition_read_q`` and
+       ``profile_read_q`` at 1.815 ns against a mean of 1.522 ns (slow),
+       which sets most of the skew of K1
+     - serious
+     - Place the read data registers as a group near their gate, or give
+       that gate its own tap, and count its subtree's wire in the budget
+     - latency of the read data registers against the mean at 4_cts
+   * - K4
+     - The plan clocks each macro at most 0.05 ns before its read
+       registers and its ``A_CLK`` pins together. On the same tree the eight
+       ``A_CLK`` pins arrive from 1.401 ns (lane 2) to 1.610 ns (lane 5) at
+       the slow corner, a spread of 0.21 ns, because the channel taps and
+       their branches carry 101 to 256 fF
+     - moderate
+     - Give the eight macro leaf buffers one branch of equal length from
+       the channel bar, and check each macro against its read registers
+     - ``A_CLK`` latency and the read path slack per lane at 4_cts
+   * - K5
+     - ``trace_clk`` keeps the tree builder's tree, and at the slow corner
+       the clock pins of the ``u_trace_reset`` synchronizer see 0.344 and
+       0.274 ns of slew, over the flow's 0.18 ns clock slew limit
+     - minor
+     - Check the slew of every clock pin of ``axi_clk`` and ``trace_clk``
+       at the tree stage and give the driver a larger cell there, not in
+       the ECO
+     - clock pin slew per clock in 4_cts's electrical report
