@@ -8,7 +8,8 @@ hazards. Each fault below was shown with a failing case and fixed in the
 plan. Rows R1 to R14 come from the first review, and rows S1 to S4 from a
 second review of the revised plan. Rows C1 to C14 are faults found during
 closure, after the first signed-off runs, in the design, the flow, the
-checks and the documents.
+checks and the documents. Rows L1 and L2 come from a review of the release 1.1
+clock plan before its first trial, by working cases through it.
 
 Bench runs are named as in ``+test=NAME``. Every bench run named below
 passes on the RTL, the synthesized netlist and the final netlist in
@@ -270,3 +271,33 @@ too.
      - ``rc_correlation``, runs 27 and 28. It still fails: 24.2% of nets
        within 10% against 90% in run 28 (14.6% in run 26), because the error
        spreads from net to net, as ``signoff/pending`` states
+   * - L1
+     - The clock plan gives no power figure. Of run 28's 31.95 mW clock
+       network (76.1% of 41.96 mW at the slow corner), the tree can remove
+       at most its padding (4.52 mW) and upper levels (5.28 mW), while the
+       11.49 mW in register and SRAM clock pins stays with any tree, so the
+       network stays near 22 mW, about two thirds of the block
+     - serious
+     - The plan states the clock power that its tree is expected to draw
+       (cells, wire and clock pins, workload activity, slow corner) and
+       adds it to its acceptance table at the clock-tree stage and on the
+       final database. It states that the 11.40 mW on free-running
+       registers needs clock gating in the RTL, under its own review
+     - ``power_breakdown`` on the first routed trial, clock network in mW
+       against run 28's 31.95 mW
+   * - L2
+     - The ``axi_clk`` tree gives 0.628, 0.393 and 0.271 ns without its
+       chain (slow, typical, fast, on the current flow's clock-tree
+       database), not 0.8 ns, so the chain is one
+       ``sg13g2_dlygate4sd3_1`` (0.72, 0.45, 0.30 ns) and one
+       ``sg13g2_buf_4`` (0.116, 0.072, 0.048 ns). The chain is sized from
+       slow and fast only, and the 0.07 ns at typical is neither measured
+       nor accepted
+     - minor
+     - The plan gives the measured ``axi_clk`` figure and adds a row for
+       the difference of the two mean insertion delays, at most 0.07 ns at
+       every corner, at the clock-tree stage and on the final database.
+       The cells track within 4% between corners, which gives about
+       0.02 ns at typical with the nominal mix
+     - clock stage log and ``clock_skew`` at the three corners on the first
+       trial
