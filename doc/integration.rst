@@ -441,3 +441,65 @@ netlist with the SPEF of the corner and the block's SDC of the mode, which
 name only ports and leaf pins. The views of run 26 pass the check, and so do
 those of run 28 once the check compares the netlist with the database's fill
 cells alone, since the decap cells stay in the netlist for LVS.
+
+Rebuilding the block
+--------------------
+
+A rebuild from a release commit runs at the flow's pinned 8 threads, and
+``make signoff`` writes ``build/trg/run_manifest.txt`` with the hash of each
+stage's output and the tools and host that made it. Compare it with the
+release run's manifest, which its run record carries, before you use a
+rebuild's figures.
+
+Release 1.0 (765dbf8) does not repeat across hosts. Its floorplan ordered
+the port registers that share a pin by their handles, which are memory
+addresses, so the host's allocator set their rows. Its release run (run 29)
+and run 28 were made on a machine whose allocator put them in one order,
+and the same commit built with malloc on transparent huge pages
+(``GLIBC_TUNABLES=glibc.malloc.hugetlb=1``) repeats run 28 byte for byte.
+Runs 30 and 31, on two other machines of the same kind, put them in
+another, and from the floorplan on every stage differs from run 28 while
+the two rebuilds agree byte for byte. The rebuild's figures move as
+follows, and sign-off's record check then fails on the excepted endpoints
+and the wire length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 28 (release)
+     - Runs 30 and 31 (rebuild)
+   * - Setup WNS after placement
+     - +0.640 ns
+     - +0.618 ns
+   * - Setup WNS after the clock tree
+     - +0.362 ns
+     - +0.444 ns
+   * - Setup WNS after global routing
+     - +0.387 ns
+     - +0.490 ns
+   * - Setup at sign-off
+     - +0.076 ns
+     - +0.234 ns
+   * - Hold at sign-off (fast)
+     - +0.058 ns
+     - +0.096 ns
+   * - Placed cells
+     - 46,886
+     - 46,962
+   * - Power at the slow corner
+     - 41.59 mW
+     - 41.23 mW
+   * - ``core_clk`` skew at the slow corner
+     - 0.740 ns
+     - 0.782 ns
+   * - Wire length
+     - 5.0786e6 um
+     - 5.1892e6 um
+   * - Excepted endpoints
+     - 13,264
+     - 13,282
+
+From flow library 1.1 on the floorplan orders those registers by instance
+name, and a 4-thread build gave the same databases through global routing
+with the default allocator and with malloc on transparent huge pages.

@@ -20,16 +20,27 @@ west and east edges.
 ## Status
 
 The block is **not signed off**, because one of the project's own checks
-fails. Two facts stand:
+fails.
 
-- `make signoff` from a clean clone of commit 1c51837, fast-forwarded to
-  2347995 before its sign-off step (run records and a fix of a project
-  check), ended in `SIGNOFF PASS` from the installed `signoff` command, with
-  every check judging, the lock and record checks included (run 29).
+- Release 1.0 (commit 765dbf8) ended in `SIGNOFF PASS` in its release run,
+  run 29, on the machine that made it, with every check judging, the lock
+  and record checks included.
 - The RC correlation check fails: 24.2% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
   90% (run 28). After three attempts it stays listed in `signoff/pending`
   with its cause.
+- Release 1.0 does not repeat on another host. A clean rebuild of 765dbf8 on
+  another machine of the same kind (run 30), and one on the project's
+  current machine (run 31), agree with each other byte for byte but depart
+  from run 28 at the floorplan, because that stage ordered registers by
+  their memory addresses. Their sign-off setup is +0.234 ns, power
+  41.23 mW and wire length 5.1892e6 um, and `SIGNOFF FAIL` follows from the
+  record check alone (13,282 excepted endpoints against 13,264 recorded,
+  and the wire length against 5.0786e6 um). The integration notes give
+  every figure that moves.
+- The main branch carries flow library 1.1, whose floorplan no longer
+  depends on the host. Its design differs from release 1.0's and has no
+  sign-off run of its own yet, so no figure below describes it.
 
 Every figure below comes from run 28, `make signoff` on a clean clone of
 commit e97a461, whose flow, RTL and sign-off configuration run 29 repeated
@@ -91,18 +102,10 @@ Every release is a row of `releases.csv`, with the full commit hashes:
 
 Release 1.0 is commit 765dbf8, which follows run 29's record with the
 design review's closing rows. Its flow library, RTL and sign-off
-configuration are those of commit 2347995, which run 29 ran. Run 29's
-`make signoff` ended in `SIGNOFF PASS` on its own machine, with the lock
-and record checks judging. The block is not signed off while the
-`rc_correlation` row in `signoff/pending` stays open.
-
-A later `make signoff` of 765dbf8 on another machine of the same kind
-ended in `SIGNOFF FAIL` on the record check alone (13,282 excepted
-endpoints against the 13,264 recorded, and 5.1892e6 um of wire against
-5.0786e6 um). That rebuild parts from run 28 at the floorplan stage,
-because the floorplan ordered registers by their handles, which are memory
-addresses. Commit 3bf92e0 orders them by instance name, so the flow library
-after release 1.0 is version 1.1.
+configuration are those of commit 2347995, which run 29 ran. Rebuilds of
+it on other hosts (runs 30 and 31) depart at the floorplan, as the status
+above says, and commit 3bf92e0 removed the cause, so the flow library after
+release 1.0 is version 1.1.
 
 A clone carries branch `main` and no tags. `make tags` creates them from
 the table: an annotated `v<release>` on the release commit and
@@ -114,7 +117,8 @@ The flow library's version is in `flow/lib/VERSION`, and every stage log
 prints it (`flow: library 1.1`). `make signoff` leaves
 `build/trg/run_manifest.txt` with the commit, the tool versions, the kit,
 the host and the hash of every stage output, and each run record carries
-it. Runs 28 and 29 came before the manifest.
+it. Runs 28 and 29 came before the manifest, and run 31's is kept as
+`runs/31_manifest.txt`.
 
 ## Layout of the repository
 
