@@ -24,8 +24,9 @@ Result
 
 Every stage line of run 29 equals run 28's, and the final DEF and netlist
 of the two runs are byte-identical (``cmp``). The two GDS files, written
-from those DEFs by the same script, differ in some bytes, which were not
-decoded. The figures of
+from those DEFs by the same script, differ only in the write dates of their
+library and structure headers, which the run manifest's dateless hash
+later showed. The figures of
 the README, the integration notes and the runs table are therefore those of
 both runs, and they are quoted from run 28's record.
 

@@ -331,6 +331,31 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 790,833 (placement); 913,391 (sign-off)
      - 47.2% (placement), 51.2% (final)
 
+   * - 30
+     - 070d90a
+     - 6
+     - ``make signoff`` from a clean clone of 765dbf8 (release 1.0) on another machine of the same kind; departs from run 28 at the floorplan (handle order); SIGNOFF FAIL on the record check alone
+     - +0.618 (placement), +0.444 (clock tree), +0.490 (global routing), +0.095 (routed, extracted), +0.103 (final, extracted), +0.234 (sign-off)
+     - 0.0 at every stage
+     - -0.210, +0.080, +0.074, +0.028, +0.080, +0.096 (sign-off)
+     - 0 (global routing); 0 in each ECO reroute
+     - 0 (router); sign-off: 29 checks passed, record failed
+     - 46,962 (placement)
+     - 792,597 (placement); 915,842 (sign-off)
+     - 47.2% (placement), 51.3% (final)
+   * - 31
+     - 070d90a
+     - 6
+     - as run 30, on the project's current machine: every stage output equals run 30's; release 1.1's baseline (41.23 mW)
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - as run 30
+     - 46,962 (placement)
+     - as run 30
+     - as run 30
+
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
 ``06_first_route.rst``, ``07_route_layers.rst``,
@@ -340,6 +365,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``21_clock_split.rst``, ``22_clean_signoff.rst``,
 ``23_weak_drivers.rst``, ``24_balanced_trees.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
-``28_closure.rst``, ``29_release.rst``,
+``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
+``31_baseline.rst`` (with ``31_manifest.txt``),
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).
