@@ -232,6 +232,274 @@ ends on a synchronizer's first stage. The clock gates are the kit's
 ``sg13g2_slgcp_1`` with the test enable tied to ``scan_en``. Within one
 clock there is no multicycle or false path.
 
+Clock trees
+~~~~~~~~~~~
+
+The ``core_clk`` tree is built by the flow's own script to a fixed plan, and
+the tree builder builds only the two small trees of ``axi_clk`` and
+``trace_clk``. Release 1.0 left the whole ``core_clk`` tree to the tree
+builder with a buffer every 70 um, and on run 28's clock-tree database the
+average register saw 21 cells between the pin and its clock pin: 14.6 tree
+buffers, 5.6 delay buffers that balance the gated branches against the free
+ones, and for half of them a clock gate. Each cell costs 0.10 to 0.15 ns at the slow
+corner, which gave 3.0 ns of insertion delay, and the tree held 2,690
+buffers and 596 dummy loads. The plan below reaches every clock pin through
+eight cells.
+
+Topology
+^^^^^^^^
+
+The tree fits the floorplan rather than the square of an H-tree. The main
+region, below row B's keep-out (3.78 to 837.02 um), holds about three
+quarters of the clock pins, and the channel between the SRAM rows, with the
+gaps of both rows, holds the rest and the eight ``A_CLK`` pins. The root
+buffer stands at the ``core_clk`` pin at the south centre, and a trunk runs
+north to the centre of the main region. From there an H-tree of two levels
+feeds eight taps in the main region, and a spine runs north through the
+middle gap of row B to the centre of the channel, where a bar of two levels
+feeds four taps along the channel. Every tap is reached through five
+buffers.
+
+.. list-table:: ``core_clk`` tree above the taps (x and y in um)
+   :header-rows: 1
+
+   * - Stage
+     - Buffers
+     - Place
+     - Drives
+     - Wire
+   * - root
+     - 1 ``sg13g2_buf_16``
+     - at the pin, (1104.5, 12)
+     - trunk to the main centre
+     - 408 um, Metal4
+   * - centre
+     - 2 ``sg13g2_buf_16``
+     - (1104.5, 420.4)
+     - one the main bar, one the spine
+     - 1,101 um, Metal5, and 693 um, Metal4
+   * - level 1
+     - 2 + 1 ``sg13g2_buf_16``
+     - main: x = 554.2 and 1654.8 at y = 420.4, channel: (1104.5, 1113.4)
+     - main: vertical bars, channel: the channel bar
+     - 417 um, Metal4, and 1,101 um, Metal5
+   * - level 2
+     - 4 + 2 ``sg13g2_buf_16``
+     - main: y = 212.1 and 628.7, channel: x = 554.2 and 1654.8
+     - horizontal bars to the taps
+     - 550 um, Metal5
+   * - tap
+     - 8 + 4 ``sg13g2_buf_16``
+     - x = 279.0, 829.4, 1379.6, 1930.0, at y = 212.1, 628.7 and 1113.4
+     - the branch buffers of the tap's region
+     - up to about 300 um
+
+The positions are the centres of the regions that each stage serves, taken
+from the core and the SRAM rows (the main region's quarter and eighth widths
+and quarter height, the channel's middle between the keep-outs at 1048.36
+and 1178.36 um). Below each tap the script builds three levels by
+recursive bisection of the clock pins of the tap's region, each sink going
+to the nearest tap: leaf buffers (``sg13g2_buf_4``) over groups of at most
+eight registers within 60 um, twig buffers (``sg13g2_buf_8``) over at most
+eight leaf drivers, and branch buffers (``sg13g2_buf_8``) over at most eight
+twig drivers. A tap drives at most eight branch buffers, so a region takes
+up to 512 leaf drivers, and a tap with more is doubled at the same point.
+Every stage stays within the kit's fanout limit of 8.
+
+The clock nets route on Metal3 to Metal5, the layers that the specification
+gives the clock. The trunk, the spine and the vertical bars take Metal4 and
+the horizontal bars Metal5, the preferred directions, and the estimates
+before routing take the clock's wire RC from those two layers. TopMetal1
+would cut the bars' resistance by forty, but the wire's own delay is
+already small, so it gains nothing for the detailed router's trouble with
+clock nets among the TopMetal1 straps.
+
+Buffer spacing
+^^^^^^^^^^^^^^
+
+Metal4 and Metal5 have 0.44 ohm/um and 0.174 to 0.176 fF/um in the kit's
+extraction rules, 0.197 fF/um with the slow corner's scaling of 1.12. The
+delay of a buffered wire per unit length is least at a buffer spacing of
+sqrt(2 (t\ :sub:`0` + R\ :sub:`d` C\ :sub:`in`) / (r c)), with
+t\ :sub:`0` about 0.12 ns and R\ :sub:`d` about 0.3 to 0.6 kohm for
+``sg13g2_buf_16`` and ``sg13g2_buf_8`` at the slow corner, which is about
+1.7 mm, and 0.27 ns/mm there. A buffer every 70 um instead costs 1.9 ns/mm.
+The slew binds first: ``sg13g2_buf_16`` reaches 150 ps at about 330 fF,
+about 1.5 mm of Metal4. The longest net of the plan is the 1.1 mm bar at the
+centre, 250 fF with its loads, with 0.12 ns of slew and 0.02 ns of wire
+delay (Elmore, 0.5 r c L\ :sup:`2`). Buffers therefore stand only at the
+branch points, and no net needs a repeater.
+
+Clock gates and their registers
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The register file has 462 clock gates, 304 of them over a byte of eight
+registers, and run 28's placement spread half of those bytes over more than
+200 um and 160 of them over more than 300 um. A gate that drives such a
+byte needs a buffered net of several hundred microns, and those nets grew
+most from the clock tree to the routed database. Global placement
+therefore gathers the registers of each gate with two to 32 registers into
+a block of two columns around their median point, and the gate beside it,
+before the placement is legalized and the chains are stitched. That covers
+every gate of the register file with two to eight registers (the bytes of
+the condition masks, slot lengths, profiles and limits). The register
+file's words are written rarely and read into the sequencer's condition
+logic, so their wires grow by up to the byte's old spread, and placement
+repair takes that up against the +0.60 ns margin. The read data gate (166
+registers) and the reply lanes' read register gates (32 registers each, held
+at the SRAM pins by the floorplan) stay where they are placed.
+
+In the tree a gate stands in for one buffer stage. Its ``sg13g2_slgcp_1``
+takes about as long as an ``sg13g2_buf_8`` when it drives only a buffer
+beside it (0.159 against 0.151 ns at the slow corner), but 0.27 ns and
+200 ps of slew with eight registers on it. Each gate with more than one
+register therefore drives one root buffer beside it, and the root buffer
+drives the gate's registers, or its own leaf buffers where they need more
+than one. The gate then hangs on the level at which its subtree's depth
+puts it, so that every register of the tree has the same count of stages.
+A gate with a single register drives it directly from the leaf level, next
+to the register. The driver of each gate's enable is placed beside the
+gate.
+
+SRAM branch
+^^^^^^^^^^^
+
+Each ``A_CLK`` pin gets a leaf buffer of its own beside the pin in the
+channel, on the leaf level of its channel tap, so the macro is reached
+through as many stages as a register. With one load that buffer is about
+0.03 ns faster than a full leaf, and the gates of the two read registers
+add nothing, so each macro is clocked up to 0.05 ns before its read
+registers. That is in the direction of the read path, which has about
+1.0 ns to spare against 7 ns on the macro's input side.
+
+Latency and skew budget
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The stage delays come from the kit's Liberty at each corner with the loads
+of the plan (wire at the slow corner's 0.197 fF/um, 0.176 typical, 0.155
+fast), and the latency is the mean of the early and late arrival, so the
+derates cancel. The 5% derates do count on the part of a path's clocks below
+their common point, about 0.1 ns of setup or hold margin for each nanosecond
+there, and in the plan that part is at most four stages below a tap instead
+of about fifteen.
+
+.. list-table:: ``core_clk`` insertion delay by stage (ns)
+   :header-rows: 1
+
+   * - Stage
+     - Load (fF)
+     - Slow
+     - Typical
+     - Fast
+   * - port driver (``sg13g2_buf_4``, from the constraints)
+     - 18
+     - 0.149
+     - 0.102
+     - 0.075
+   * - root
+     - 113
+     - 0.151
+     - 0.099
+     - 0.069
+   * - centre
+     - 250
+     - 0.207
+     - 0.132
+     - 0.090
+   * - level 1
+     - 115
+     - 0.176
+     - 0.107
+     - 0.068
+   * - level 2
+     - 141
+     - 0.161
+     - 0.100
+     - 0.067
+   * - tap
+     - 83
+     - 0.145
+     - 0.089
+     - 0.059
+   * - branch
+     - 94
+     - 0.164
+     - 0.104
+     - 0.070
+   * - twig, or gate with its root buffer beside it
+     - 44
+     - 0.152
+     - 0.094
+     - 0.061
+   * - leaf, or the gate's root buffer
+     - 32
+     - 0.170
+     - 0.107
+     - 0.071
+   * - total
+     -
+     - 1.474
+     - 0.934
+     - 0.632
+
+A gated register comes out within 0.002 ns of a free one at every corner,
+a register behind a single-register gate 0.01 ns early and an ``A_CLK`` pin
+0.03 ns early. The mean is planned at 1.5, 0.95 and 0.65 ns, and up to
+1.7, 1.1 and 0.75 ns with the detours and the displacement that
+legalization brings.
+
+At the slow corner the skew is budgeted at 0.21 ns on the clock-tree
+database: 0.03 ns for the gates and macros, 0.12 ns for the loads of the
+four levels below the H-tree (one to eight loads and up to 300 um of wire
+each), 0.04 ns between the main and the channel arms and 0.02 ns for
+legalization. Run 28's tree grew 0.25 ns in skew up to the final database,
+on the latest branches. Their nets were gated leaf nets of 400 to 800 um in
+the densest area, whose capacitance rose from 185 to 336 fF once routed,
+while clock nets under 300 um kept a median ratio of 1.0 (0.9 to 1.16 from
+the tenth to the ninetieth percentile). No net of this plan under the taps
+is longer than about 300 um, so 0.06 ns is allowed for that growth, and
+the final skew is planned at 0.27 ns against the limit of 0.35 ns. Typical
+and fast scale with the cells, to about 0.17 and 0.12 ns.
+
+.. list-table:: ``core_clk`` figures, limits and stage acceptance (slow corner unless stated)
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage
+     - Final database
+   * - Skew over every register and ``A_CLK`` pin
+     - at most 0.29 ns
+     - at most 0.35 ns
+   * - Mean insertion delay
+     - at most 2.1 ns
+     - at most 2.2 ns
+   * - Mean insertion delay, typical and fast
+     - reported
+     - reported
+
+The table of trees after the topology counts about 24 ``sg13g2_buf_16``,
+130 ``sg13g2_buf_8`` and 860 ``sg13g2_buf_4`` on ``core_clk``, about
+17,000 um2, against run 28's 2,690 buffers (1,015 of them
+``sg13g2_buf_16``) and 596 dummy loads, about 86,000 um2. The final
+utilization falls by about 2.3 points from run 28's 51.2%, which stays
+inside 48% to 52%, and the clock's switched capacitance falls with the
+buffer inputs and their wires.
+
+``axi_clk`` and ``trace_clk``
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``axi_clk`` clocks 96 registers beside its pin, and the tree builder
+gives them about 0.8 ns at the slow corner. A delay chain at the pin makes
+up the difference to ``core_clk``'s mean, so that the ±0.15 ns window at
+the pins is the only phase difference between the two domains. The chain
+is sized from one stage of ``sg13g2_dlygate4sd3_1`` and one of
+``sg13g2_buf_4`` measured at the slow and fast corners, with the mix that
+leaves the smaller error at both. With ``core_clk`` near 1.5 ns that is
+about 0.7 ns at the slow corner, a few stages instead of run 28's 14, and
+the chain must leave the two means within half a stage, about 0.07 ns,
+at the slow, typical and fast corners. ``trace_clk`` has no path to the other clocks, and its 260
+registers in the two capture strips keep the tree builder's tree.
+
 Resets
 ~~~~~~
 
@@ -377,12 +645,6 @@ put the register file's gated clock nets on TopMetal1 in the densest area
 of the die, where every TopVia1 stack must land between the straps, and
 detailed routing stalled there. The clock trees use the default wire
 spacing for the same reason.
-
-A clock gate with no more than eight loads below it drives them itself,
-without the root buffer that the tree builder puts behind each gate. The
-gates sit at the centres of their registers, and the condition-mask bytes
-spread over more than 300 um, so their gates meet in the middle of the core,
-where the 370 roots took a large share of the area (run 09).
 
 The static drop must stay within 3% of the supply on each rail, counted from
 the chip's pads to the cells. The drops of the two grids add, so on each rail
