@@ -90,7 +90,7 @@ place: $(BUILD)/3_place.odb
 
 # clock trees and repair against them
 $(BUILD)/4_cts.hash: FORCE $(BUILD)/3_place.odb
-	$(call input_hash,,$(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS) $(COMMON))
+	$(call input_hash,,$(BUILD)/3_place.odb flow/lib/cts.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/4_cts.odb: $(BUILD)/4_cts.hash
 	$(OPENROAD_RUN) -log $(BUILD)/4_cts.log flow/lib/cts.tcl > /dev/null 2> $(BUILD)/4_cts.err || { tail -20 $(BUILD)/4_cts.log; cat $(BUILD)/4_cts.err; exit 1; }
 	@grep -E '^(clock|timing|flow):' $(BUILD)/4_cts.log
@@ -289,10 +289,11 @@ supply_current: $(BUILD)/6_final.odb
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
 	  --build build/supply_current --out build/supply_current/supply_current.csv
 
-# skew and insertion delay of each clock after the tree and at sign-off
-clock_skew: $(BUILD)/4_cts.odb $(BUILD)/6_final.odb
-	$(PYTHON) scripts/clock_skew.py --cts-odb $(BUILD)/4_cts.odb --final-odb $(BUILD)/6_final.odb \
-	  --spef-dir $(SIGNOFF_OUT)/parasitics --build build/clock_skew --threads 4
+# skew and insertion delay of each clock after the tree, at global routing
+# and at sign-off, at the slow, typical and fast corners
+clock_skew: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
+	$(PYTHON) scripts/clock_skew.py --stages cts,grt,final --cts-odb $(BUILD)/4_cts.odb --grt-odb $(BUILD)/5_1_grt.odb \
+	  --final-odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics --build build/clock_skew --threads 4
 
 # the kit's antenna deck without its allowance for a driver that only a
 # higher metal joins, on the final GDS

@@ -14,8 +14,10 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = ROOT / "scripts" / "clock_skew.tcl"
 CLOCKS = ["core_clk", "axi_clk", "trace_clk"]
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 PINS_HEADER = ["clock", "pin", "kind", "latency_ns", "slew_ns"]
+STAGES = ("cts", "grt", "final")
+PARASITICS = {"cts": "placement", "grt": "global_routing", "final": "spef"}
 TABLE_HEADER = ["stage", "parasitics", "corner", "clock", "registers", "srams", "min_latency_ns", "max_latency_ns",
                 "mean_latency_ns", "skew_ns", "register_skew_ns", "max_slew_ps"]
 ANNOTATION = re.compile(r"^skew: (\d+) loaded nets, (\d+) without parasitics, (\d+) partly without$")
@@ -130,7 +132,7 @@ def read_table(path):
             if len(fields) != len(TABLE_HEADER):
                 raise Failure(f"{where}: cannot read {fields!r}")
             row = dict(zip(TABLE_HEADER, fields))
-            if not row["stage"] or row["parasitics"] not in ("spef", "placement") or not row["clock"]:
+            if not row["stage"] or row["parasitics"] not in PARASITICS.values() or not row["clock"]:
                 raise Failure(f"{where}: cannot read {fields!r}")
             for key in ("registers", "srams"):
                 if not row[key].isdigit():
@@ -182,12 +184,15 @@ def main():
                                                  "register and SRAM clock pins, one corner per session.")
     parser.add_argument("--cts-odb", default="build/trg/4_cts.odb",
                         help="clock tree database, read with estimated parasitics (default build/trg/4_cts.odb)")
+    parser.add_argument("--grt-odb", default="build/trg/5_1_grt.odb",
+                        help="global-routing database, read with its global routes (default build/trg/5_1_grt.odb)")
     parser.add_argument("--final-odb", default="build/trg/6_final.odb",
                         help="final database, read with sign-off's SPEF (default build/trg/6_final.odb)")
     parser.add_argument("--spef-dir", default="build/signoff/trg/parasitics",
                         help="folder of the sign-off SPEF files, named by corner "
                              "(default build/signoff/trg/parasitics)")
-    parser.add_argument("--stages", default="cts,final", help="comma-separated stages (default cts,final)")
+    parser.add_argument("--stages", default="cts,final",
+                        help="comma-separated stages among cts, grt and final (default cts,final)")
     parser.add_argument("--table", help="judge this table of an earlier run, without running OpenROAD")
     parser.add_argument("--build", default="build/clock_skew", help="work folder (default build/clock_skew)")
     parser.add_argument("--threads", type=int, default=4, help="OpenROAD threads (default 4)")
@@ -195,8 +200,8 @@ def main():
     args = parser.parse_args()
 
     stages = [stage.strip() for stage in args.stages.split(",") if stage.strip()]
-    if not stages or any(stage not in ("cts", "final") for stage in stages):
-        raise Failure(f"--stages {args.stages}: expected cts, final or both")
+    if not stages or any(stage not in STAGES for stage in stages):
+        raise Failure(f"--stages {args.stages}: expected some of {', '.join(STAGES)}")
 
     # judge an earlier table only
     if args.table:
@@ -213,10 +218,12 @@ def main():
     need_file(SCRIPT)
     runs = []
     if "cts" in stages:
-        runs += [("cts", need_file(args.cts_odb).resolve(), "placement", None, corner) for corner in CORNERS]
+        runs += [("cts", need_file(args.cts_odb).resolve(), PARASITICS["cts"], None, corner) for corner in CORNERS]
+    if "grt" in stages:
+        runs += [("grt", need_file(args.grt_odb).resolve(), PARASITICS["grt"], None, corner) for corner in CORNERS]
     if "final" in stages:
         odb = need_file(args.final_odb).resolve()
-        runs += [("final", odb, "spef", need_file(Path(args.spef_dir) / f"{name}.spef").resolve(), corner)
+        runs += [("final", odb, PARASITICS["final"], need_file(Path(args.spef_dir) / f"{name}.spef").resolve(), corner)
                  for corner, name in CORNERS.items()]
     environment = dict(os.environ, SKEW_THREADS=str(args.threads))
     for key, value in (("TECH_FILE", "build/tech/tech.tcl"), ("FLOW_LIB", "flow/lib"),

@@ -39,6 +39,9 @@ switch $::env(SKEW_PARASITICS) {
   placement {
     estimate_parasitics -placement
   }
+  global_routing {
+    estimate_parasitics -global_routing
+  }
   default {
     error "skew: unknown SKEW_PARASITICS $::env(SKEW_PARASITICS)"
   }

@@ -1,5 +1,4 @@
-# Clock tree edits
-source $::env(FLOW_LIB)/clock_split.tcl
+# Clock tree construction and edits
 
 # Return the instances of the given masters.
 proc clock_cells {masters} {
@@ -12,101 +11,245 @@ proc clock_cells {masters} {
   return $found
 }
 
-# Return the instances that an output net drives.
-proc clock_net_loads {net} {
-  set loads {}
-  if {$net eq "NULL"} {
-    return $loads
+# Return the place of an instance pin as {x y} in um.
+proc clock_pin_place {iterm} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads [$iterm getInst]
-    }
-  }
-  return $loads
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# Move each clock gate that drives a single register next to that register,
-# because the tree builder skips a net with one sink (CTS-0041). Return the
-# number of gates moved.
-proc move_single_sink_gates {gate_cells output} {
-  set moved 0
-  foreach gate [clock_cells $gate_cells] {
-    set sinks [clock_net_loads [[$gate findITerm $output] getNet]]
-    if {[llength $sinks] != 1} continue
-    set sink [lindex $sinks 0]
-    lassign [$sink getLocation] x y
-    $gate setLocation [expr {$x + [[$sink getMaster] getWidth]}] $y
-    incr moved
+# Split items {iterm x y} into groups of at most max_count items whose
+# sides stay within max_span um, by recursive bisection along the wider
+# side in proportion to the groups that each half needs.
+proc clock_groups {items max_count max_span} {
+  set count [llength $items]
+  if {$count == 0} {
+    return {}
   }
-  return $moved
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $max_count && max($dx, $dy) <= $max_span)} {
+    return [list $items]
+  }
+  set groups [expr {max(2, int(ceil(double($count) / $max_count)))}]
+  set items [lsort -real -index [expr {$dx >= $dy ? 1 : 2}] $items]
+  set first [expr {max(1, min($count - 1, int(round(double($count) * ($groups / 2) / $groups))))}]
+  return [concat [clock_groups [lrange $items 0 [expr {$first - 1}]] $max_count $max_span] \
+                 [clock_groups [lrange $items $first end] $max_count $max_span]]
 }
 
-# Take out the buffer that the tree builder puts behind a clock gate where
-# the gate can drive the merged net itself: at most max_loads loads, and at
-# most load_limit farads of wire and pin load. The wire is read at the slow
-# corner without the flow's scaling. Return the counts removed and kept.
-proc remove_gate_roots {gate_cells output tree_cells max_loads load_limit} {
-  global flow
-  estimate_parasitics -placement
-  set scene [sta::find_scene slow]
-  set scale $flow(wire_cap_scale,slow)
-  set roots {}
-  set kept 0
-  foreach gate [clock_cells $gate_cells] {
-    set net [[$gate findITerm $output] getNet]
-    set loads [clock_net_loads $net]
-    if {[llength $loads] != 1} continue
-    set root [lindex $loads 0]
-    if {[[$root getMaster] getName] ni $tree_cells} continue
-    set leaf [[$root getFirstOutput] getNet]
-    if {[llength [clock_net_loads $leaf]] > $max_loads} continue
-    set gate_net [sta::find_net [$net getName]]
-    set leaf_net [sta::find_net [$leaf getName]]
-    set merged [expr {([$gate_net wire_capacitance $scene max] + [$leaf_net wire_capacitance $scene max]) / $scale
-                      + [$leaf_net pin_capacitance $scene max]}]
-    if {$merged <= $load_limit} {
-      lappend roots [$root getName]
+# Create a clock buffer with its centre at x y (um) and an output net of
+# its own name, and return the instance. The input stays open when no net
+# is given.
+proc clock_buffer {cell name x y {input_net NULL}} {
+  set top [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $cell]
+  if {$master eq "NULL"} {
+    error "clock: no cell $cell"
+  }
+  set inst [odb::dbInst_create $top $master $name]
+  set net [odb::dbNet_create $top $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  if {$input_net ne "NULL"} {
+    [$inst findITerm A] connect $input_net
+  }
+  $inst setLocation [expr {round($x * $dbu - [$master getWidth] / 2.0)}] [expr {round($y * $dbu - [$master getHeight] / 2.0)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Move pins onto the output net of a driver.
+proc clock_connect {driver iterms} {
+  set net [[$driver getFirstOutput] getNet]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Give each group of items a buffer of the cell at the group's centre that
+# drives the group, and return the buffers' inputs as items.
+proc clock_level {items cell max_count max_span prefix} {
+  set made {}
+  foreach group [clock_groups $items $max_count $max_span] {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    set buffer [clock_buffer $cell ${prefix}_[incr ::clock_buffer_count] $x $y]
+    clock_connect $buffer [lmap item $group {lindex $item 0}]
+    lappend made [list [$buffer findITerm A] $x $y]
+  }
+  return $made
+}
+
+# Build a clock's tree to a plan. Each plan entry {name cell x y parent}
+# places a buffer that the port (for the root) or an earlier entry drives,
+# and the entries named in taps each serve the clock pins nearest to them.
+# Under every tap three levels of buffers (cells: leaf, twig, branch) are
+# built by bisection, so that every register sees the same number of
+# stages. A clock gate takes the place of one of those buffers: it drives a
+# root buffer beside it, or its single register directly, and hangs on the
+# level that the depth of its own subtree gives it. Each macro clock pin
+# gets a leaf buffer of its own beside the macro. Return a dictionary of
+# counts.
+proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
+  lassign $cells leaf_cell twig_cell branch_cell
+  set top [ord::get_db_block]
+  set ::clock_buffer_count 0
+  set port_net [[$top findBTerm $port] getNet]
+
+  # take every load off the port net
+  set gates {}
+  set sinks {}
+  set macro_pins {}
+  foreach iterm [$port_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master getName] in $gate_cells} {
+      lappend gates $inst
+    } elseif {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks [list $iterm {*}[clock_pin_place $iterm]]
     } else {
-      incr kept
+      error "clock: $port drives [$inst getName] ([$master getName]), neither a register, a macro nor a clock gate"
+    }
+    $iterm disconnect
+  }
+
+  # buffers of the plan
+  set placed [dict create]
+  foreach entry $plan {
+    lassign $entry name cell x y parent
+    set input [expr {$parent eq $port ? $port_net : [[[dict get $placed $parent] getFirstOutput] getNet]}]
+    dict set placed $name [clock_buffer $cell $name $x $y $input]
+  }
+
+  # Build each gate's subtree and note its depth, the stages from its
+  # clock pin to its registers.
+  set gate_items {}
+  set depths [dict create]
+  foreach gate $gates {
+    set output [$gate findITerm GCLK]
+    set registers {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[[[$iterm getInst] getMaster] getName] in $gate_cells} {
+        error "clock: gate [$gate getName] drives another clock gate"
+      }
+      lappend registers [list $iterm {*}[clock_pin_place $iterm]]
+    }
+    set gate_width [[$gate getMaster] getWidth]
+    if {[llength $registers] == 1} {
+      lassign [lindex $registers 0] iterm x y
+      set sink [$iterm getInst]
+      lassign [$sink getLocation] sink_x sink_y
+      $gate setLocation [expr {$sink_x + [[$sink getMaster] getWidth]}] $sink_y
+      set depth 1
+    } else {
+      set items [clock_level $registers $leaf_cell 8 $leaf_span clock_gate_leaf]
+      set depth 2
+      while {[llength $items] > 1} {
+        set items [clock_level $items $twig_cell 8 1e9 clock_gate_branch]
+        incr depth
+      }
+      lassign [lindex $items 0] root_input x y
+      $root_input connect [$output getNet]
+      set root [$root_input getInst]
+      lassign [$root getLocation] root_x root_y
+      $gate setLocation [expr {$root_x - $gate_width}] $root_y
+    }
+    $gate setPlacementStatus PLACED
+    dict incr depths $depth
+    lassign [$gate getLocation] gate_x gate_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    lappend gate_items [list [$gate findITerm CLK] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $depth]
+  }
+
+  # Give each macro clock pin a leaf buffer outside the macro's keep-out,
+  # on the side of the pin.
+  set macro_items {}
+  foreach iterm $macro_pins {
+    lassign [clock_pin_place $iterm] x y
+    set box [[$iterm getInst] getBBox]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set y_min [expr {[$box yMin] / double($dbu)}]
+    set y_max [expr {[$box yMax] / double($dbu)}]
+    set y [expr {$y - $y_min < $y_max - $y ? $y_min - $halo - 4.0 : $y_max + $halo + 4.0}]
+    set buffer [clock_buffer $leaf_cell clock_macro_[incr ::clock_buffer_count] $x $y]
+    clock_connect $buffer [list $iterm]
+    lappend macro_items [list [$buffer findITerm A] $x $y]
+  }
+
+  # give every item to its nearest tap
+  foreach tap $taps {
+    foreach kind {sinks macros gates} {
+      set assigned($tap,$kind) {}
+    }
+  }
+  foreach {kind items} [list sinks $sinks macros $macro_items gates $gate_items] {
+    foreach item $items {
+      lassign $item iterm x y
+      set best ""
+      set best_distance 1e30
+      foreach tap $taps {
+        lassign [lrange [lsearch -inline -index 0 $plan $tap] 2 3] tap_x tap_y
+        set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+        if {$distance < $best_distance} {
+          set best $tap
+          set best_distance $distance
+        }
+      }
+      lappend assigned($best,$kind) $item
     }
   }
 
-  # Remove them one at a time and by object, since the names hold brackets
-  # that get_cells reads as patterns. One call for the whole list crashed
-  # the resizer on a tree built with four threads.
-  foreach name $roots {
-    set root [sta::find_instance $name]
-    if {$root eq "NULL"} {
-      error "clock: root buffer $name not found"
+  # three levels under each tap, and more tap buffers where one has over
+  # eight loads
+  set counts [dict create leaf 0 twig 0 branch 0 tap 0 macro [llength $macro_items] gates [llength $gates]]
+  foreach tap $taps {
+    set tap_buffer [dict get $placed $tap]
+    lassign [lrange [lsearch -inline -index 0 $plan $tap] 2 3] tap_x tap_y
+    if {[llength $assigned($tap,sinks)] + [llength $assigned($tap,macros)] + [llength $assigned($tap,gates)] == 0} {
+      error "clock: tap $tap serves no clock pin"
     }
-    rsz::remove_buffers_cmd [list $root]
-  }
-  return [list [llength $roots] $kept]
-}
-
-# Split every clock leaf net whose slowest sink edge exceeds max_slew into
-# local groups within span um, each with a buffer of the given cell. Return
-# the counts of nets split and buffers added.
-proc split_slow_leaves {tree_cells max_slew span cell prefix} {
-  set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
-  set leaves {}
-  foreach inst [clock_cells $tree_cells] {
-    # skip the same cells on data nets
-    set out [$inst getFirstOutput]
-    if {$out eq "NULL" || ![sta::is_clock [sta::find_pin [$inst getName]/[[$out getMTerm] getName]]]} continue
-    set sinks [clock_leaf_sinks $inst $tree_cells]
-    if {[llength $sinks] > 1 && [clock_sinks_slew $sinks] > $max_slew} {
-      lappend leaves [list $inst $sinks]
+    set by_depth [dict create 1 {} 2 {} 3 {} 4 {}]
+    foreach gate $assigned($tap,gates) {
+      lassign $gate iterm x y depth
+      if {$depth > 4} {
+        error "clock: a clock gate under tap $tap needs [expr {$depth - 4}] more levels than the tap gives"
+      }
+      dict lappend by_depth $depth [lrange $gate 0 2]
+    }
+    set leaves [clock_level $assigned($tap,sinks) $leaf_cell 8 $leaf_span clock_leaf]
+    dict incr counts leaf [llength $leaves]
+    set twigs [clock_level [concat $leaves $assigned($tap,macros) [dict get $by_depth 1]] $twig_cell 8 200.0 clock_twig]
+    dict incr counts twig [llength $twigs]
+    set branches [clock_level [concat $twigs [dict get $by_depth 2]] $branch_cell 8 400.0 clock_branch]
+    dict incr counts branch [llength $branches]
+    set groups [clock_groups [concat $branches [dict get $by_depth 3]] 8 1e9]
+    set input [[$tap_buffer findITerm A] getNet]
+    set cell [[$tap_buffer getMaster] getName]
+    set index 0
+    foreach group $groups {
+      set buffer [expr {$index == 0 ? $tap_buffer : [clock_buffer $cell ${tap}_$index $tap_x $tap_y $input]}]
+      clock_connect $buffer [lmap item $group {lindex $item 0}]
+      incr index
+    }
+    dict incr counts tap [llength $groups]
+    foreach gate [dict get $by_depth 4] {
+      [lindex $gate 0] connect $input
     }
   }
-  set buffers 0
-  foreach leaf $leaves {
-    lassign $leaf driver sinks
-    incr buffers [split_clock_leaf $driver $sinks $span $cell $prefix $buffers]
-  }
-  return [list [llength $leaves] $buffers]
+  dict set counts depths $depths
+  return $counts
 }
 
 # Move the single driver of each clock gate's enable next to the gate,

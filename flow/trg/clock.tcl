@@ -5,40 +5,83 @@ source $::env(FLOW_LIB)/clock.tcl
 set block(tree_setup_margin) 0.6
 
 set gate_cells $tech(clock_gates)
-set tree_cells [concat $tech(cts_buffers) $tech(cts_root_buffer)]
+set top [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# Move single-register gates next to their register, since the tree builder
-# leaves such a net unbuffered. The enable comes from two flops and has the
-# cycle to travel.
-set moved [move_single_sink_gates $gate_cells GCLK]
-puts "clock: $moved clock gates with one register moved next to it"
+# main region below row B's keep-out, and the channel between the rows
+set halo 10.0
+set core [$top getCoreArea]
+set core_x1 [expr {[$core xMin] / double($dbu)}]
+set core_x2 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMin] / double($dbu)}]
+set row_bottoms {}
+set row_tops {}
+foreach inst [$top getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend row_bottoms [expr {[[$inst getBBox] yMin] / double($dbu)}]
+    lappend row_tops [expr {[[$inst getBBox] yMax] / double($dbu)}]
+  }
+}
+set row_b_y1 [tcl::mathfunc::min {*}$row_bottoms]
+set row_b_y2 [tcl::mathfunc::min {*}$row_tops]
+set row_a_y1 [tcl::mathfunc::max {*}$row_bottoms]
+set main_y2 [expr {$row_b_y1 - $halo}]
+set centre_x [expr {($core_x1 + $core_x2) / 2}]
+set centre_y [expr {($core_y1 + $main_y2) / 2}]
+set channel_y [expr {($row_b_y2 + $row_a_y1) / 2}]
+set quarter_x [expr {($core_x2 - $core_x1) / 4}]
+set quarter_y [expr {($main_y2 - $core_y1) / 4}]
+set eighth_x [expr {$quarter_x / 2}]
 
-# Build the tree with sg13g2_buf_4 or larger on every net, because
-# sg13g2_buf_2 reaches 150 ps of clock slew at the slow corner with about
-# 45 fF, half the load of sg13g2_buf_4.
-# Leaves and clusters stay within the kit's fanout limit of 8, for the SRAMs
-# and the clock gates on the macro tree too. The tree's nets get no wider
-# spacing, because global routing stopped on a doubly spaced root net in
-# the register file's dense area (GRT-0183).
-clock_tree_synthesis -root_buf [lindex $tech(cts_root_buffer) 0] -buf_list {sg13g2_buf_8 sg13g2_buf_4} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 40 \
-  -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
-  -distance_between_buffers 70 -apply_ndr none -repair_clock_nets
+# core_clk pin
+set pin_box [[lindex [[$top findBTerm core_clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
 
-# Take out the root buffer behind a clock gate where the gate can drive the
-# leaf itself, to thin out the gates and roots that crowd the middle of the
-# core. The kit's gate reaches 150 ps at the typical corner with about 35 fF.
-lassign [remove_gate_roots $gate_cells GCLK $tree_cells 8 30e-15] removed kept
-puts "clock: $removed root buffers behind clock gates taken out, $kept kept for their load"
+# Plan the tree above the taps: the root at the pin, a trunk to the main
+# centre, an H-tree of two levels to eight taps in the main region, and a
+# spine through row B's middle gap to a bar of two levels with four taps in
+# the channel. Every tap is five buffers from the pin.
+set plan [list [list clock_root sg13g2_buf_16 $pin_x [expr {$core_y1 + 8.0}] core_clk]]
+lappend plan [list clock_centre sg13g2_buf_16 $centre_x $centre_y clock_root]
+lappend plan [list clock_spine sg13g2_buf_16 $centre_x $centre_y clock_root]
+lappend plan [list clock_channel sg13g2_buf_16 $centre_x $channel_y clock_spine]
+set taps {}
+foreach side {0 1} {
+  set level1_x [expr {$centre_x + ($side ? 1 : -1) * $quarter_x}]
+  lappend plan [list clock_main_$side sg13g2_buf_16 $level1_x $centre_y clock_centre]
+  lappend plan [list clock_bar_$side sg13g2_buf_16 $level1_x $channel_y clock_channel]
+  foreach half {0 1} {
+    set level2_y [expr {$centre_y + ($half ? 1 : -1) * $quarter_y}]
+    lappend plan [list clock_main_$side$half sg13g2_buf_16 $level1_x $level2_y clock_main_$side]
+    foreach end {0 1} {
+      set tap_x [expr {$level1_x + ($end ? 1 : -1) * $eighth_x}]
+      lappend plan [list clock_tap_$side$half$end sg13g2_buf_16 $tap_x $level2_y clock_main_$side$half]
+      lappend taps clock_tap_$side$half$end
+    }
+    lappend plan [list clock_tap_channel_$side$half sg13g2_buf_16 \
+      [expr {$level1_x + ($half ? 1 : -1) * $eighth_x}] $channel_y clock_bar_$side]
+    lappend taps clock_tap_channel_$side$half
+  }
+}
 
-# Split the leaf nets that still miss the clock slew.
-set split_cell sg13g2_buf_4
-lassign [split_slow_leaves [concat $tree_cells $gate_cells] 0.15 100.0 $split_cell clock_split] nets buffers
-puts "clock: $nets clock leaf nets over 0.15 ns split by $buffers $split_cell"
+# Gather the pins under the taps: leaf groups of eight registers within
+# 60 um on sg13g2_buf_4, twigs and branches on sg13g2_buf_8.
+set counts [build_planned_tree core_clk $plan $taps {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8} $gate_cells 60.0 $halo]
+puts [format "clock: core_clk tree of %d planned buffers, %d taps, %d branch, %d twig and %d leaf buffers, %d macro leaf buffers" \
+  [llength $plan] [dict get $counts tap] [dict get $counts branch] [dict get $counts twig] [dict get $counts leaf] \
+  [dict get $counts macro]]
+puts "clock: [dict get $counts gates] clock gates by the depth of their subtree (stages: gates): [dict get $counts depths]"
 
-# Move each gate's enable driver next to the gate, since the tree builder
-# moves gates to the middle of their registers. The flops in front of the
-# driver have the whole cycle.
+# The small trees of axi_clk and trace_clk stay with the tree builder, on
+# sg13g2_buf_4 or larger, because sg13g2_buf_2 reaches 150 ps of clock slew
+# at the slow corner with about 45 fF. Leaves stay within the kit's fanout
+# limit of 8.
+clock_tree_synthesis -clk_nets {axi_clk trace_clk} -root_buf [lindex $tech(cts_root_buffer) 0] \
+  -buf_list {sg13g2_buf_8 sg13g2_buf_4} -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 40 -distance_between_buffers 70 -apply_ndr none -repair_clock_nets
+
+# Move each gate's enable driver next to the gate. The flops in front of
+# the driver have the whole cycle.
 set moved [move_enable_drivers $gate_cells GATE]
 puts "clock: $moved enable drivers moved next to their clock gates"
 
