@@ -14,9 +14,15 @@ MACROS ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("desi
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),$(shell $(PYTHON) -c 'import klayout.db' > /dev/null 2>&1 && echo $(PYTHON)),\
   $(error no Python with the klayout module: set KLAYOUT_PYTHON or PYTHON_EXE))
 KIT := $(PDK_ROOT)/ihp-sg13g2
+# The cells' Liberty comes from the flow's platform copy, which sign-off
+# reads, not from the kit's newer revision with pin capacitance ranges.
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_LIBS := $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,\
+  $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$(corner).lib)
+export FLOW_HOME
 KIT_FILES := $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef \
              $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-             $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+             $(PLATFORM_LIBS) \
              $(KIT)/libs.ref/sg13g2_io/lef/sg13g2_io.lef \
              $(KIT)/libs.tech/librelane/config.tcl \
              $(KIT)/libs.tech/librelane/sg13g2_stdcell/config.tcl \
@@ -31,14 +37,14 @@ export FLOW_LIB := flow/lib
 export RTL_FILES
 export QT_QPA_PLATFORM := offscreen
 
-COMMON := $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl flow/lib/defaults.tcl flow/lib/common.tcl
+COMMON := $(TECH_FILE) $(SETUP_FILE) flow/lib/VERSION flow/lib/kit.tcl flow/lib/defaults.tcl flow/lib/common.tcl
 CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 
 .PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
-  antenna_strict supply_current clock_skew check_views
+  antenna_strict supply_current power_breakdown clock_skew check_views manifest tags
 all: gds
 
 # Each stage's .hash file holds the hash of its inputs and is rewritten only
@@ -58,10 +64,10 @@ tech: $(TECH_FILE)
 
 # synthesis
 $(BUILD)/1_synth.hash: FORCE $(TECH_FILE)
-	$(call input_hash,$(RTL_FILES),$(RTL_FILES) flow/lib/synth.tcl $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl)
+	$(call input_hash,$(RTL_FILES),$(RTL_FILES) flow/lib/VERSION flow/lib/synth.tcl $(TECH_FILE) $(SETUP_FILE) flow/lib/kit.tcl)
 $(BUILD)/1_synth.v: $(BUILD)/1_synth.hash
 	$(YOSYS) -c flow/lib/synth.tcl > $(BUILD)/1_synth.log 2>&1 || { tail -20 $(BUILD)/1_synth.log; exit 1; }
-	@grep '^synthesis:' $(BUILD)/1_synth.log
+	@grep -E '^(synthesis|flow):' $(BUILD)/1_synth.log
 synth: $(BUILD)/1_synth.v
 
 # floorplan, macros, pins, scan flops and power grid
@@ -197,6 +203,16 @@ views: $(VIEWS)/$(DESIGN).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(DESIGN)_$(c
 	@rm -f $(VIEWS)/$(DESIGN)_model.sdc
 	@ls $(VIEWS)/*.lef $(VIEWS)/*.lib $(VIEWS)/*.spef $(VIEWS)/*.sdc $(VIEWS)/*.v $(VIEWS)/*.gds
 
+# Record the commit, versions, kit, host and the hash of every stage output.
+# PARTIAL=1 lists the outputs that a partial build lacks as missing.
+MANIFEST ?= $(BUILD)/run_manifest.txt
+MANIFEST_KIT_FILES := $(KIT_FILES) $(GDS_LEFS) $(GDS_CELLS) $(KIT)/libs.tech/klayout/tech/sg13g2.map \
+  $(foreach macro,$(MACROS),$(wildcard $(KIT)/libs.ref/sg13g2_sram/lib/$(macro)_*.lib))
+manifest:
+	@$(PYTHON) scripts/run_manifest.py --build $(BUILD) --tech $(TECH_FILE) --design $(DESIGN) --setup $(SETUP_FILE) \
+	  --kit $(KIT) --kit-files $(MANIFEST_KIT_FILES) --yosys $(YOSYS) --openroad $(OPENROAD) \
+	  --klayout-python $(KLAYOUT_PYTHON) --out $(MANIFEST) $(if $(PARTIAL),--partial)
+
 # each view against the final database it comes from
 .PHONY: check_views
 check_views:
@@ -208,12 +224,18 @@ check_views:
 signoff:
 	$(MAKE) clean
 	$(MAKE) gds views power_sources
+	$(MAKE) manifest
 	status=0; \
 	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
-	  antenna_strict supply_current clock_skew check_views || status=1; \
+	  antenna_strict supply_current power_breakdown clock_skew check_views || status=1; \
 	exit $$status
+
+# Create the annotated tags of every release in the table, in a clone.
+RELEASES ?= releases.csv
+tags:
+	$(PYTHON) scripts/make_tags.py $(RELEASES)
 
 # Rewrite runs/signoff.csv from a full sign-off run, after a deliberate
 # change of the design or the flow, so that the record check judges later
@@ -288,6 +310,12 @@ supply_current: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/supply_current.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
 	  --build build/supply_current --out build/supply_current/supply_current.csv
+
+# power by clock network, registers, logic, SRAMs and leakage at the power corner
+power_breakdown: $(BUILD)/6_final.odb
+	$(PYTHON) scripts/power_breakdown.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
+	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
+	  --build build/power_breakdown --out build/power_breakdown/power_breakdown.csv
 
 # skew and insertion delay of each clock after the tree, at global routing
 # and at sign-off, at the slow, typical and fast corners
