@@ -91,15 +91,18 @@ proc clock_level {items cell max_count max_span prefix} {
 # Build a clock's tree to a plan. Each plan entry {name cell x y parent}
 # places a buffer that the port (for the root) or an earlier entry drives,
 # and the entries named in taps each serve the clock pins nearest to them.
-# Under every tap three levels of buffers (cells: leaf, twig, branch) are
-# built by bisection, so that every register sees the same number of
-# stages. A clock gate takes the place of one of those buffers: it drives a
-# root buffer beside it, or its single register directly, and hangs on the
-# level that the depth of its own subtree gives it. Each macro clock pin
-# gets a leaf buffer of its own beside the macro. Return a dictionary of
-# counts.
-proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
+# Under every tap three levels of buffers (cells and spans: leaf, twig,
+# branch) are built by bisection, so that every register sees the same
+# number of stages. A clock gate takes the place of one of those buffers:
+# it drives a root buffer beside it, or its single register directly, and
+# hangs on the level that the depth of its own subtree gives it. The macro
+# clock pins hang on the nearest of the entries named in macro_roots,
+# through a chain of macro_stages buffers of the leaf cell at the pins'
+# mean x, the last a buffer of their own beside each macro. Return a
+# dictionary of counts.
+proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro_stages halo} {
   lassign $cells leaf_cell twig_cell branch_cell
+  lassign $spans leaf_span twig_span branch_span
   set top [ord::get_db_block]
   set ::clock_buffer_count 0
   set port_net [[$top findBTerm $port] getNet]
@@ -156,8 +159,9 @@ proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
     } else {
       set items [clock_level $registers $leaf_cell 8 $leaf_span clock_gate_leaf]
       set depth 2
-      while {[llength $items] > 1} {
-        set items [clock_level $items $twig_cell 8 1e9 clock_gate_branch]
+      foreach cell [list $twig_cell $branch_cell $branch_cell] span [list $twig_span $branch_span 1e9] {
+        if {[llength $items] <= 1} break
+        set items [clock_level $items $cell 8 $span clock_gate_branch]
         incr depth
       }
       lassign [lindex $items 0] root_input x y
@@ -174,27 +178,52 @@ proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
   }
 
   # Give each macro clock pin a leaf buffer outside the macro's keep-out,
-  # on the side of the pin.
-  set macro_items {}
+  # on the side of the pin, and hang the leaves of the pins nearest to each
+  # macro root on a chain of their own.
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  foreach root $macro_roots {
+    set chained($root) {}
+  }
   foreach iterm $macro_pins {
     lassign [clock_pin_place $iterm] x y
     set box [[$iterm getInst] getBBox]
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set y_min [expr {[$box yMin] / double($dbu)}]
     set y_max [expr {[$box yMax] / double($dbu)}]
     set y [expr {$y - $y_min < $y_max - $y ? $y_min - $halo - 4.0 : $y_max + $halo + 4.0}]
     set buffer [clock_buffer $leaf_cell clock_macro_[incr ::clock_buffer_count] $x $y]
     clock_connect $buffer [list $iterm]
-    lappend macro_items [list [$buffer findITerm A] $x $y]
+    set best ""
+    set best_distance 1e30
+    foreach root $macro_roots {
+      lassign [lrange [lsearch -inline -index 0 $plan $root] 2 3] root_x root_y
+      set distance [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      if {$distance < $best_distance} {
+        set best $root
+        set best_distance $distance
+      }
+    }
+    lappend chained($best) [list [$buffer findITerm A] $x $y]
+  }
+  foreach root $macro_roots {
+    if {[llength $chained($root)] == 0} continue
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $chained($root) {lindex $item 1}]] / [llength $chained($root)]}]
+    set y [lindex [lsearch -inline -index 0 $plan $root] 3]
+    set loads [lmap item $chained($root) {lindex $item 0}]
+    for {set stage 1} {$stage < $macro_stages} {incr stage} {
+      set buffer [clock_buffer $leaf_cell clock_macro_[incr ::clock_buffer_count] $x $y]
+      clock_connect $buffer $loads
+      set loads [list [$buffer findITerm A]]
+    }
+    clock_connect [dict get $placed $root] $loads
   }
 
   # give every item to its nearest tap
   foreach tap $taps {
-    foreach kind {sinks macros gates} {
+    foreach kind {sinks gates} {
       set assigned($tap,$kind) {}
     }
   }
-  foreach {kind items} [list sinks $sinks macros $macro_items gates $gate_items] {
+  foreach {kind items} [list sinks $sinks gates $gate_items] {
     foreach item $items {
       lassign $item iterm x y
       set best ""
@@ -213,26 +242,28 @@ proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
 
   # three levels under each tap, and more tap buffers where one has over
   # eight loads
-  set counts [dict create leaf 0 twig 0 branch 0 tap 0 macro [llength $macro_items] gates [llength $gates]]
+  set counts [dict create leaf 0 twig 0 branch 0 tap 0 macro [llength $macro_pins] gates [llength $gates]]
   foreach tap $taps {
     set tap_buffer [dict get $placed $tap]
     lassign [lrange [lsearch -inline -index 0 $plan $tap] 2 3] tap_x tap_y
-    if {[llength $assigned($tap,sinks)] + [llength $assigned($tap,macros)] + [llength $assigned($tap,gates)] == 0} {
+    if {[llength $assigned($tap,sinks)] + [llength $assigned($tap,gates)] == 0} {
       error "clock: tap $tap serves no clock pin"
     }
-    set by_depth [dict create 1 {} 2 {} 3 {} 4 {}]
+    set by_depth [dict create 1 {} 2 {} 3 {}]
+    set above {}
     foreach gate $assigned($tap,gates) {
       lassign $gate iterm x y depth
-      if {$depth > 4} {
-        error "clock: a clock gate under tap $tap needs [expr {$depth - 4}] more levels than the tap gives"
+      if {$depth > 3} {
+        lappend above [list $iterm $depth]
+      } else {
+        dict lappend by_depth $depth [lrange $gate 0 2]
       }
-      dict lappend by_depth $depth [lrange $gate 0 2]
     }
     set leaves [clock_level $assigned($tap,sinks) $leaf_cell 8 $leaf_span clock_leaf]
     dict incr counts leaf [llength $leaves]
-    set twigs [clock_level [concat $leaves $assigned($tap,macros) [dict get $by_depth 1]] $twig_cell 8 200.0 clock_twig]
+    set twigs [clock_level [concat $leaves [dict get $by_depth 1]] $twig_cell 8 $twig_span clock_twig]
     dict incr counts twig [llength $twigs]
-    set branches [clock_level [concat $twigs [dict get $by_depth 2]] $branch_cell 8 400.0 clock_branch]
+    set branches [clock_level [concat $twigs [dict get $by_depth 2]] $branch_cell 8 $branch_span clock_branch]
     dict incr counts branch [llength $branches]
     set groups [clock_groups [concat $branches [dict get $by_depth 3]] 8 1e9]
     set input [[$tap_buffer findITerm A] getNet]
@@ -244,12 +275,48 @@ proc build_planned_tree {port plan taps cells gate_cells leaf_span halo} {
       incr index
     }
     dict incr counts tap [llength $groups]
-    foreach gate [dict get $by_depth 4] {
-      [lindex $gate 0] connect $input
+
+    # Hang a gate deeper than the tap's levels on the plan's net at its
+    # height above the tap.
+    foreach gate $above {
+      lassign $gate iterm depth
+      set entry $tap
+      for {set height 4} {$height < $depth} {incr height} {
+        set entry [lindex [lsearch -inline -index 0 $plan $entry] 4]
+        if {$entry eq $port} {
+          error "clock: a clock gate under tap $tap is deeper than the tree"
+        }
+      }
+      $iterm connect [[[dict get $placed $entry] findITerm A] getNet]
     }
   }
   dict set counts depths $depths
   return $counts
+}
+
+# Give the buffer that drives each register clock pin of the clocks whose
+# slew at the slow corner is over the limit the given cell. Return the
+# number of buffers changed.
+proc upsize_clock_drivers {clocks limit cell} {
+  estimate_parasitics -placement
+  set drivers [dict create]
+  foreach pin [get_pins [all_registers -clock [get_clocks $clocks] -clock_pins]] {
+    if {[get_property $pin slew_max] <= $limit} continue
+    foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  set changed 0
+  foreach name [dict keys $drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    if {[[$inst getMaster] getName] ne $cell} {
+      replace_cell [sta::find_instance $name] $cell
+      incr changed
+    }
+  }
+  return $changed
 }
 
 # Move the single driver of each clock gate's enable next to the gate,

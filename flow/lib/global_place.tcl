@@ -15,12 +15,11 @@ global_placement -timing_driven -density $block(place_density)
 set flow(wire_cap_scale,slow) $slow_scale
 set_parasitics
 
-# Gather the registers of each clock gate with two to eight of them, the
-# loads of one root buffer, into two columns around their median point, and
-# put the gate beside them. Timing-driven placement spreads such a byte
-# towards its readers, and a gated clock net of several hundred microns
-# grew most from the clock tree to the routed database. Registers held at
-# their pins stay.
+# Gather the registers of each clock gate into a block around their median
+# point, two columns for a byte and about square for more, and put the gate
+# beside them. Timing-driven placement spreads such a group towards its
+# readers, and a gated clock net of several hundred microns grew most from
+# the clock tree to the routed database. Registers held at their pins stay.
 set top [ord::get_db_block]
 set row_height [[[lindex [$top getRows] 0] getSite] getHeight]
 set gathered 0
@@ -34,23 +33,23 @@ foreach gate [$top getInsts] {
       lappend registers [$iterm getInst]
     }
   }
-  if {[llength $registers] < 2 || [llength $registers] > 8} continue
+  if {[llength $registers] < 2} continue
   if {[llength [lsearch -all -exact [lmap inst $registers {$inst getPlacementStatus}] FIRM]] > 0} continue
   set xs [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 0}]]
   set ys [lsort -integer [lmap inst $registers {lindex [$inst getLocation] 1}]]
   set x [lindex $xs [expr {[llength $xs] / 2}]]
   set y [lindex $ys [expr {[llength $ys] / 2}]]
-  set rows [expr {([llength $registers] + 1) / 2}]
+  set width [[[lindex $registers 0] getMaster] getWidth]
+  set columns [expr {max(2, round(sqrt([llength $registers] * $row_height / double($width))))}]
+  set rows [expr {([llength $registers] + $columns - 1) / $columns}]
   set index 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
-    set column [expr {$index % 2}]
-    set row [expr {$index / 2}]
-    set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {$column ? $x : $x - $width}] [expr {$y + ($row - $rows / 2) * $row_height}]
+    set column [expr {$index % $columns}]
+    set row [expr {$index / $columns}]
+    $inst setLocation [expr {$x + ($column - $columns / 2) * $width}] [expr {$y + ($row - $rows / 2) * $row_height}]
     incr index
   }
-  set first_width [[[lindex $registers 0] getMaster] getWidth]
-  $gate setLocation [expr {$x - $first_width - [[$gate getMaster] getWidth]}] $y
+  $gate setLocation [expr {$x - ($columns / 2) * $width - [[$gate getMaster] getWidth]}] $y
   incr gathered
 }
 puts "place: $gathered clock gates with their registers gathered"
