@@ -75,13 +75,15 @@ proc clock_connect {driver iterms} {
 }
 
 # Give each group of items a buffer of the cell at the group's centre that
-# drives the group, and return the buffers' inputs as items.
-proc clock_level {items cell max_count max_span prefix} {
+# drives the group, or of single_cell where the group is one item, and
+# return the buffers' inputs as items.
+proc clock_level {items cell max_count max_span prefix {single_cell ""}} {
   set made {}
   foreach group [clock_groups $items $max_count $max_span] {
     set x [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ 0.0 {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
-    set buffer [clock_buffer $cell ${prefix}_[incr ::clock_buffer_count] $x $y]
+    set group_cell [expr {[llength $group] == 1 && $single_cell ne "" ? $single_cell : $cell}]
+    set buffer [clock_buffer $group_cell ${prefix}_[incr ::clock_buffer_count] $x $y]
     clock_connect $buffer [lmap item $group {lindex $item 0}]
     lappend made [list [$buffer findITerm A] $x $y]
   }
@@ -157,11 +159,15 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
       $gate setLocation [expr {$sink_x + [[$sink getMaster] getWidth]}] $sink_y
       set depth 1
     } else {
+      # Keep the gate's own load to one small root buffer, because the
+      # gate is a weak driver: 0.33 ns at the slow corner into an
+      # sg13g2_buf_16 and its wire, against about 0.16 ns into an
+      # sg13g2_buf_4.
       set items [clock_level $registers $leaf_cell 8 $leaf_span clock_gate_leaf]
       set depth 2
-      foreach cell [list $twig_cell $branch_cell $branch_cell] span [list $twig_span $branch_span 1e9] {
+      foreach span [list $twig_span $branch_span 1e9] {
         if {[llength $items] <= 1} break
-        set items [clock_level $items $cell 8 $span clock_gate_branch]
+        set items [clock_level $items $twig_cell 8 $span clock_gate_branch]
         incr depth
       }
       lassign [lindex $items 0] root_input x y
@@ -261,9 +267,11 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
     }
     set leaves [clock_level $assigned($tap,sinks) $leaf_cell 8 $leaf_span clock_leaf]
     dict incr counts leaf [llength $leaves]
-    set twigs [clock_level [concat $leaves [dict get $by_depth 1]] $twig_cell 8 $twig_span clock_twig]
+    # A twig or branch with a single load gets the leaf cell, whose slower
+    # edge keeps sparse corners from running early.
+    set twigs [clock_level [concat $leaves [dict get $by_depth 1]] $twig_cell 8 $twig_span clock_twig $leaf_cell]
     dict incr counts twig [llength $twigs]
-    set branches [clock_level [concat $twigs [dict get $by_depth 2]] $branch_cell 8 $branch_span clock_branch]
+    set branches [clock_level [concat $twigs [dict get $by_depth 2]] $branch_cell 8 $branch_span clock_branch $leaf_cell]
     dict incr counts branch [llength $branches]
     set groups [clock_groups [concat $branches [dict get $by_depth 3]] 8 1e9]
     set input [[$tap_buffer findITerm A] getNet]
@@ -290,6 +298,14 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
       $iterm connect [[[dict get $placed $entry] findITerm A] getNet]
     }
   }
+  # the widest net of the tree
+  set widest 0
+  foreach inst [$top getInsts] {
+    if {![string match clock_* [$inst getName]]} continue
+    set loads [llength [lsearch -all -exact [lmap iterm [[[$inst getFirstOutput] getNet] getITerms] {$iterm isInputSignal}] 1]]
+    set widest [expr {max($widest, $loads)}]
+  }
+  dict set counts widest $widest
   dict set counts depths $depths
   return $counts
 }

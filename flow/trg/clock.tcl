@@ -88,6 +88,7 @@ puts [format "clock: core_clk tree of %d planned buffers, %d taps, %d branch, %d
   [llength $plan] [dict get $counts tap] [dict get $counts branch] [dict get $counts twig] [dict get $counts leaf] \
   [dict get $counts macro]]
 puts "clock: [dict get $counts gates] clock gates by the depth of their subtree (stages: gates): [dict get $counts depths]"
+puts "clock: widest core_clk tree net [dict get $counts widest] loads"
 
 # The small trees of axi_clk and trace_clk stay with the tree builder, on
 # sg13g2_buf_4 or larger, because sg13g2_buf_2 reaches 150 ps of clock slew
