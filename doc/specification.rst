@@ -241,10 +241,10 @@ the tree builder builds only the two small trees of ``axi_clk`` and
 builder with a buffer every 70 um, and on run 28's clock-tree database the
 average register saw 21 cells between the pin and its clock pin: 14.6 tree
 buffers, 5.6 delay buffers that balance the gated branches against the free
-ones, and for half of them a clock gate. Each cell costs 0.10 to 0.15 ns at the slow
-corner, which gave 3.0 ns of insertion delay, and the tree held 2,690
-buffers and 596 dummy loads. The plan below reaches every clock pin through
-eight cells.
+ones, and for half of them a clock gate. Each cell costs 0.10 to 0.15 ns at
+the slow corner, which gave 3.0 ns of insertion delay, and the tree held
+2,690 buffers and 596 dummy loads. The plan below reaches every clock pin
+through nine cells.
 
 Topology
 ^^^^^^^^
@@ -254,11 +254,11 @@ region, below row B's keep-out (3.78 to 837.02 um), holds about three
 quarters of the clock pins, and the channel between the SRAM rows, with the
 gaps of both rows, holds the rest and the eight ``A_CLK`` pins. The root
 buffer stands at the ``core_clk`` pin at the south centre, and a trunk runs
-north to the centre of the main region. From there an H-tree of two levels
-feeds eight taps in the main region, and a spine runs north through the
-middle gap of row B to the centre of the channel, where a bar of two levels
-feeds four taps along the channel. Every tap is reached through five
-buffers.
+north to the centre of the main region. From there an H-tree of three
+levels feeds sixteen taps in the main region, and a spine runs north
+through the middle gap of row B to the centre of the channel, where a bar
+of three levels feeds eight taps along the channel. Every tap is reached
+through six buffers.
 
 .. list-table:: ``core_clk`` tree above the taps (x and y in um)
    :header-rows: 1
@@ -266,45 +266,44 @@ buffers.
    * - Stage
      - Buffers
      - Place
-     - Drives
      - Wire
    * - root
      - 1 ``sg13g2_buf_16``
      - at the pin, (1104.5, 12)
-     - trunk to the main centre
-     - 408 um, Metal4
+     - 408 um trunk, Metal4
    * - centre
      - 2 ``sg13g2_buf_16``
-     - (1104.5, 420.4)
-     - one the main bar, one the spine
+     - (1104.5, 420.4), one for the main bar, one for the spine
      - 1,101 um, Metal5, and 693 um, Metal4
    * - level 1
-     - 2 + 1 ``sg13g2_buf_16``
+     - 2 + 1
      - main: x = 554.2 and 1654.8 at y = 420.4, channel: (1104.5, 1113.4)
-     - main: vertical bars, channel: the channel bar
      - 417 um, Metal4, and 1,101 um, Metal5
    * - level 2
-     - 4 + 2 ``sg13g2_buf_16``
+     - 4 + 2
      - main: y = 212.1 and 628.7, channel: x = 554.2 and 1654.8
-     - horizontal bars to the taps
      - 550 um, Metal5
+   * - level 3
+     - 8 + 4
+     - x = 279.0, 829.4, 1379.6 and 1930.0
+     - 275 um, Metal5
    * - tap
-     - 8 + 4 ``sg13g2_buf_16``
-     - x = 279.0, 829.4, 1379.6, 1930.0, at y = 212.1, 628.7 and 1113.4
-     - the branch buffers of the tap's region
-     - up to about 300 um
+     - 16 + 8
+     - x = 141.4 to 2067.6 in steps of 275.2, at y = 212.1, 628.7 and 1113.4
+     - up to about 550 um, to the branches of a region of 275 by 417 um
+       (main) or 275 by 130 um (channel)
 
 The positions are the centres of the regions that each stage serves, taken
-from the core and the SRAM rows (the main region's quarter and eighth widths
-and quarter height, the channel's middle between the keep-outs at 1048.36
-and 1178.36 um). Below each tap the script builds three levels by
-recursive bisection of the clock pins of the tap's region, each sink going
-to the nearest tap: leaf buffers (``sg13g2_buf_4``) over groups of at most
+from the core and the SRAM rows. Below each tap the script builds three
+levels by recursive bisection of the clock pins of the tap's region, each
+pin going to the nearest tap: leaf buffers (``sg13g2_buf_4``) over at most
 eight registers within 60 um, twig buffers (``sg13g2_buf_8``) over at most
-eight leaf drivers, and branch buffers (``sg13g2_buf_8``) over at most eight
-twig drivers. A tap drives at most eight branch buffers, so a region takes
-up to 512 leaf drivers, and a tap with more is doubled at the same point.
-Every stage stays within the kit's fanout limit of 8.
+eight leaf drivers within 150 um, and branch buffers (``sg13g2_buf_16``)
+over at most eight twig drivers within 300 um. A twig or branch with a
+single load is an ``sg13g2_buf_4``, whose slower edge keeps sparse corners
+from running early. A tap drives at most eight loads and is doubled at its
+point where it needs more, and no net of the tree has more than eight
+loads, the kit's fanout limit.
 
 The clock nets route on Metal3 to Metal5, the layers that the specification
 gives the clock. The trunk, the spine and the vertical bars take Metal4 and
@@ -328,7 +327,9 @@ The slew binds first: ``sg13g2_buf_16`` reaches 150 ps at about 330 fF,
 about 1.5 mm of Metal4. The longest net of the plan is the 1.1 mm bar at the
 centre, 250 fF with its loads, with 0.12 ns of slew and 0.02 ns of wire
 delay (Elmore, 0.5 r c L\ :sup:`2`). Buffers therefore stand only at the
-branch points, and no net needs a repeater.
+branch points, and no net needs a repeater. The nets of 300 to 550 um under
+the taps are driven by ``sg13g2_buf_16``, whose drive resistance of about
+0.3 kohm turns the extra capacitance of a routed detour into little delay.
 
 Clock gates and their registers
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -338,167 +339,147 @@ registers, and run 28's placement spread half of those bytes over more than
 200 um and 160 of them over more than 300 um. A gate that drives such a
 byte needs a buffered net of several hundred microns, and those nets grew
 most from the clock tree to the routed database. Global placement
-therefore gathers the registers of each gate with two to 32 registers into
-a block of two columns around their median point, and the gate beside it,
-before the placement is legalized and the chains are stitched. That covers
-every gate of the register file with two to eight registers (the bytes of
-the condition masks, slot lengths, profiles and limits). The register
-file's words are written rarely and read into the sequencer's condition
-logic, so their wires grow by up to the byte's old spread, and placement
-repair takes that up against the +0.60 ns margin. The read data gate (166
-registers) and the reply lanes' read register gates (32 registers each, held
-at the SRAM pins by the floorplan) stay where they are placed.
+therefore gathers the registers of every gate around their median point,
+two columns for a byte and about square for more (the read data gate's
+166), with the gate beside them, before the placement is legalized and the
+chains are stitched. Registers held at their pins stay, which leaves the
+reply lanes' read register gates (32 registers each, at the SRAM pins)
+where they are. The register file's words are written rarely, so their
+wires grow by up to the byte's old spread, and placement repair takes that
+up against the +0.60 ns margin.
 
 In the tree a gate stands in for one buffer stage. Its ``sg13g2_slgcp_1``
-takes about as long as an ``sg13g2_buf_8`` when it drives only a buffer
-beside it (0.159 against 0.151 ns at the slow corner), but 0.27 ns and
-200 ps of slew with eight registers on it. Each gate with more than one
-register therefore drives one root buffer beside it, and the root buffer
-drives the gate's registers, or its own leaf buffers where they need more
-than one. The gate then hangs on the level at which its subtree's depth
-puts it, so that every register of the tree has the same count of stages.
-A gate with a single register drives it directly from the leaf level, next
-to the register. The driver of each gate's enable is placed beside the
-gate.
+takes about as long as an ``sg13g2_buf_8`` when it drives only a small
+buffer beside it (0.16 against 0.15 ns at the slow corner), but 0.27 ns
+and 200 ps of slew with eight registers on it, and 0.33 ns into an
+``sg13g2_buf_16``. Each gate with more than one register therefore drives
+one root buffer beside it (``sg13g2_buf_8`` where the root drives the
+registers, since a gathered byte legalizes to up to about 50 fF), and the
+gate hangs on the level that its subtree's depth gives it, so that every
+register has the same count of stages. A gate deeper than the tap's levels
+hangs on the plan's net at its height, and one level higher where its
+registers still arrive more than 0.1 ns after the mean. A gate with a
+single register drives it directly from the leaf level, next to the
+register. The driver of each gate's enable is placed beside the gate.
 
 SRAM branch
 ^^^^^^^^^^^
 
 Each ``A_CLK`` pin gets a leaf buffer of its own beside the pin in the
-channel, on the leaf level of its channel tap, so the macro is reached
-through as many stages as a register. With one load that buffer is about
-0.03 ns faster than a full leaf, and the gates of the two read registers
-add nothing, so each macro is clocked up to 0.05 ns before its read
-registers. That is in the direction of the read path, which has about
-1.0 ns to spare against 7 ns on the macro's input side.
+channel, and the two macros of a column hang on a chain of three
+``sg13g2_buf_4`` from the channel's third level, so that a macro is four
+stages below that level, as a register is. The eight pins then arrive
+within a few picoseconds of each other and about 0.04 ns before the mean,
+in the direction of the read path, which has about 1.0 ns to spare against
+7 ns on the macro's input side.
+
+Balance
+^^^^^^^
+
+Sparse regions have lighter levels and run early. Once the tree is
+legalized, every tap whose clock pins arrive more than 0.03 ns before the
+mean of all taps at the slow corner becomes an ``sg13g2_buf_8``, about
+0.05 ns slower at a tap's load.
 
 Latency and skew budget
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The stage delays come from the kit's Liberty at each corner with the loads
-of the plan (wire at the slow corner's 0.197 fF/um, 0.176 typical, 0.155
-fast), and the latency is the mean of the early and late arrival, so the
-derates cancel. The 5% derates do count on the part of a path's clocks below
-their common point, about 0.1 ns of setup or hold margin for each nanosecond
-there, and in the plan that part is at most four stages below a tap instead
-of about fifteen.
+The stage delays come from the kit's Liberty at each corner, and the
+latency is the mean of the early and late arrival, so the derates cancel.
+The 5% derates do count on the part of a path's clocks below their common
+point, about 0.1 ns of setup or hold margin for each nanosecond there, and
+in the plan that part is at most four stages below a tap instead of about
+fifteen. The loads below the taps are those that the bisection gives, as
+measured on run 33's tree at the slow corner:
 
-.. list-table:: ``core_clk`` insertion delay by stage (ns)
+.. list-table:: ``core_clk`` stages, run 33's tree, slow corner
    :header-rows: 1
 
    * - Stage
-     - Load (fF)
-     - Slow
-     - Typical
-     - Fast
-   * - port driver (``sg13g2_buf_4``, from the constraints)
-     - 18
-     - 0.149
-     - 0.102
-     - 0.075
-   * - root
-     - 113
-     - 0.151
-     - 0.099
-     - 0.069
-   * - centre
-     - 250
-     - 0.207
-     - 0.132
-     - 0.090
-   * - level 1
-     - 115
-     - 0.176
-     - 0.107
-     - 0.068
-   * - level 2
-     - 141
-     - 0.161
-     - 0.100
-     - 0.067
+     - Load, median and most (fF)
+     - Delay, least to most (ns)
+   * - root, centre, levels 1 to 3
+     - 106 to 254
+     - 0.14 to 0.19
    * - tap
-     - 83
-     - 0.145
-     - 0.089
-     - 0.059
+     - 156, 232
+     - 0.12 to 0.17
    * - branch
-     - 94
-     - 0.164
-     - 0.104
-     - 0.070
-   * - twig, or gate with its root buffer beside it
-     - 44
-     - 0.152
-     - 0.094
-     - 0.061
-   * - leaf, or the gate's root buffer
-     - 32
-     - 0.170
-     - 0.107
-     - 0.071
-   * - total
-     -
-     - 1.474
-     - 0.934
-     - 0.632
+     - 82, 217
+     - 0.10 to 0.18
+   * - twig, or gate with its root beside it
+     - 48, 103
+     - 0.10 to 0.20 (gates 0.14 to 0.33)
+   * - leaf, or a gate's root
+     - 25, 52
+     - 0.12 to 0.26
 
-A gated register comes out within 0.002 ns of a free one at every corner,
-a register behind a single-register gate 0.01 ns early and an ``A_CLK`` pin
-0.03 ns early. The mean is planned at 1.5, 0.95 and 0.65 ns, and up to
-1.7, 1.1 and 0.75 ns with the detours and the displacement that
-legalization brings.
+The mean comes to about 1.57, 1.00 and 0.68 ns at the slow, typical and
+fast corners. The spread of the loads sets the skew, 0.31, 0.19 and
+0.11 ns at the tree stage of run 33, of which the read data gate and the
+sparse taps take about 0.1 ns at the slow corner, the part that the
+balance above removes. From the tree to global routing the skew grew by
+0.035 ns in run 33 against 0.096 ns with the old tree, and run 28's old
+tree grew 0.25 ns up to the final database. With the growth from global
+routing to the routed database assumed to be at most that from the tree to
+global routing, the stage limits below leave the final skew within the
+specification's 0.35 ns.
 
-At the slow corner the skew is budgeted at 0.21 ns on the clock-tree
-database: 0.03 ns for the gates and macros, 0.12 ns for the loads of the
-four levels below the H-tree (one to eight loads and up to 300 um of wire
-each), 0.04 ns between the main and the channel arms and 0.02 ns for
-legalization. Run 28's tree grew 0.25 ns in skew up to the final database,
-on the latest branches. Their nets were gated leaf nets of 400 to 800 um in
-the densest area, whose capacitance rose from 185 to 336 fF once routed,
-while clock nets under 300 um kept a median ratio of 1.0 (0.9 to 1.16 from
-the tenth to the ninetieth percentile). No net of this plan under the taps
-is longer than about 300 um, so 0.06 ns is allowed for that growth, and
-the final skew is planned at 0.27 ns against the limit of 0.35 ns. Typical
-and fast scale with the cells, to about 0.17 and 0.12 ns.
-
-.. list-table:: ``core_clk`` figures, limits and stage acceptance (slow corner unless stated)
+.. list-table:: Clock figures, limits and stage acceptance
    :header-rows: 1
 
    * - Figure
      - Clock tree stage
+     - Global routing
      - Final database
-   * - Skew over every register and ``A_CLK`` pin
+   * - ``core_clk`` skew over every register and ``A_CLK`` pin, slow
      - at most 0.29 ns
+     - at most 0.31 ns
      - at most 0.35 ns
-   * - Mean insertion delay
+   * - ``core_clk`` mean insertion delay, slow
      - at most 2.1 ns
+     - at most 2.15 ns
      - at most 2.2 ns
-   * - Mean insertion delay, typical and fast
+   * - Typical and fast skew and mean, all three clocks
      - reported
      - reported
+     - reported
+   * - ``axi_clk`` mean against ``core_clk`` mean, every corner
+     - within 0.07 ns
+     - within 0.07 ns
+     - within 0.07 ns
+   * - Clock network power, workload activity, slow corner
+     - reported
+     - reported
+     - at most 20 mW
 
-The table of trees after the topology counts about 24 ``sg13g2_buf_16``,
-130 ``sg13g2_buf_8`` and 860 ``sg13g2_buf_4`` on ``core_clk``, about
-17,000 um2, against run 28's 2,690 buffers (1,015 of them
-``sg13g2_buf_16``) and 596 dummy loads, about 86,000 um2. The final
-utilization falls by about 2.3 points from run 28's 51.2%, which stays
-inside 48% to 52%, and the clock's switched capacitance falls with the
-buffer inputs and their wires.
+The tree of run 33 holds 1,975 clock cells (gates included) and 6 dummy
+loads in 42,952 um2, against 3,329 and 610 dummy loads in 104,916 um2 for
+the old tree on the same placement. OpenSTA's clock group at the slow
+corner with its default activity, a relative figure only, falls from 22.3
+to 12.0 mW of 86.0 and 79.2 mW at global routing. Of run 28's 31.95 mW of
+clock network at the workload's activity, the tree can remove the padding
+and the upper levels, about 10 mW, while the 11.4 mW on the clock pins of
+free-running registers stays with any tree. The limit of 20 mW on the final
+database follows from that, and going further needs clock gating in the
+RTL, which is a change for its own review. The final utilization falls by
+about two points from run 28's 51.2%, inside 48% to 52%.
 
 ``axi_clk`` and ``trace_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-``axi_clk`` clocks 96 registers beside its pin, and the tree builder
-gives them about 0.8 ns at the slow corner. A delay chain at the pin makes
-up the difference to ``core_clk``'s mean, so that the ±0.15 ns window at
-the pins is the only phase difference between the two domains. The chain
-is sized from one stage of ``sg13g2_dlygate4sd3_1`` and one of
-``sg13g2_buf_4`` measured at the slow and fast corners, with the mix that
-leaves the smaller error at both. With ``core_clk`` near 1.5 ns that is
-about 0.7 ns at the slow corner, a few stages instead of run 28's 14, and
-the chain must leave the two means within half a stage, about 0.07 ns,
-at the slow, typical and fast corners. ``trace_clk`` has no path to the other clocks, and its 260
-registers in the two capture strips keep the tree builder's tree.
+``axi_clk`` clocks 96 registers beside its pin, and the tree builder gives
+them 0.63, 0.39 and 0.27 ns at the slow, typical and fast corners. A delay
+chain at the pin makes up the difference to ``core_clk``'s mean, so that the
+±0.15 ns window at the pins is the only phase difference between the two
+domains. The chain is sized from one stage of ``sg13g2_dlygate4sd3_1`` and
+one of ``sg13g2_buf_4`` measured at the slow and fast corners, with the mix
+that leaves the smaller error at both: one delay cell and two buffers in
+run 33, which left the means 0.03, 0.00 and 0.01 ns apart at the three
+corners after repair. ``trace_clk`` has no path to the other clocks, and its
+260 registers in the two capture strips keep the tree builder's tree. The
+buffer in front of any ``axi_clk`` or ``trace_clk`` clock pin over 0.18 ns
+of slew at the slow corner becomes an ``sg13g2_buf_16`` at the tree stage.
 
 Resets
 ~~~~~~
