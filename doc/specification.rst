@@ -353,12 +353,10 @@ takes about as long as an ``sg13g2_buf_8`` when it drives only a small
 buffer beside it (0.16 against 0.15 ns at the slow corner), but 0.27 ns
 and 200 ps of slew with eight registers on it, and 0.33 ns into an
 ``sg13g2_buf_16``. Each gate with more than one register therefore drives
-one root buffer beside it (``sg13g2_buf_8`` where the root drives the
-registers, since a gathered byte legalizes to up to about 50 fF), and the
-gate hangs on the level that its subtree's depth gives it, so that every
+one root buffer beside it (never an ``sg13g2_buf_16``, into which the
+read data gate took 0.34 ns), and the gate hangs on the level that its subtree's depth gives it, so that every
 register has the same count of stages. A gate deeper than the tap's levels
-hangs on the plan's net at its height, and one level higher where its
-registers still arrive more than 0.1 ns after the mean. A gate with a
+hangs on the plan's net at its height. A gate with a
 single register drives it directly from the leaf level, next to the
 register. The driver of each gate's enable is placed beside the gate.
 
@@ -376,10 +374,15 @@ in the direction of the read path, which has about 1.0 ns to spare against
 Balance
 ^^^^^^^
 
-Sparse regions have lighter levels and run early. Once the tree is
-legalized, every tap whose clock pins arrive more than 0.03 ns before the
-mean of all taps at the slow corner becomes an ``sg13g2_buf_8``, about
-0.05 ns slower at a tap's load.
+Sparse regions have lighter levels and run early, and the taps' means
+span 1.545 to 1.697 ns at the slow corner in run 33. A balance after
+legalization was measured on run 33's placement with the clock stage alone:
+every tap more than 0.03 ns before the mean of all taps made an
+``sg13g2_buf_8``, the read data gate hung one level higher while its
+registers arrive more than 0.1 ns late, and gate roots that drive registers
+made ``sg13g2_buf_8``. It took the skew before repair from 0.307 to
+0.261 ns. It is not in the flow yet, because it has had no run through
+repair and routing.
 
 Latency and skew budget
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -418,7 +421,7 @@ The mean comes to about 1.57, 1.00 and 0.68 ns at the slow, typical and
 fast corners. The spread of the loads sets the skew, 0.31, 0.19 and
 0.11 ns at the tree stage of run 33, of which the read data gate and the
 sparse taps take about 0.1 ns at the slow corner, the part that the
-balance above removes. From the tree to global routing the skew grew by
+balance above would remove. From the tree to global routing the skew grew by
 0.035 ns in run 33 against 0.096 ns with the old tree, and run 28's old
 tree grew 0.25 ns up to the final database. With the growth from global
 routing to the routed database assumed to be at most that from the tree to

@@ -116,8 +116,8 @@ In run 33 the latest pins are the read data gate's 166 registers, about
 root buffer, and the gate drives 30 fF at 0.28 ns. The earliest are the
 registers of sparse taps, whose levels carry single loads, and the taps'
 means span 1.545 to 1.697 ns. Three further changes were measured on run
-33's placement with the clock stage alone, before its repair, and are
-committed after run 33 without a run of their own: legalization before
+33's placement with the clock stage alone, before its repair, and were
+not taken into the flow, since they had no run of their own: legalization before
 balancing, the read data gate hung one level higher when its registers are
 over 0.1 ns late, taps more than 0.03 ns early on ``sg13g2_buf_8``, and
 gate roots that drive registers on ``sg13g2_buf_8``. The skew before repair
