@@ -29,8 +29,10 @@ Block files
        connections and power grid
    * - ``clock.tcl``
      - the clock stage, after the placed database is read
-     - the clock trees (``clock_tree_synthesis``) with any moves around
-       them, and ``block(tree_setup_margin)``
+     - the clock trees, either planned from the floorplan with
+       ``build_planned_tree`` (``flow/lib/clock.tcl``) or left to
+       ``clock_tree_synthesis``, with any moves around them, and
+       ``block(tree_setup_margin)``
    * - ``eco.tcl``
      - both ECO rounds
      - the ECO settings, and any change asked for on the frozen design
