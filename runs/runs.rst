@@ -355,6 +355,42 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 46,962 (placement)
      - as run 30
      - as run 30
+   * - 32
+     - 070d90a
+     - 6
+     - 4-thread trial through global routing: the planned ``core_clk`` tree after its review (skew 0.329 ns at the tree, 0.360 ns at global routing, slow)
+     - +0.619 (placement), +0.628 (clock tree), +0.500 (global routing)
+     - 0.0
+     - -0.208, +0.056, +0.085
+     - 0 (global routing)
+     - not routed
+     - as run 33
+     - not measured
+     - not measured
+   * - 33
+     - 070d90a
+     - 6
+     - as run 32 with the gate roots and single-load levels changed (skew 0.306 ns at the tree, 0.341 ns at global routing, mean 1.569 ns, slow)
+     - +0.619 (placement), +0.628 (clock tree), +0.500 (global routing)
+     - 0.0
+     - -0.208, +0.056, +0.083
+     - 0 (global routing)
+     - not routed
+     - 47,202 (placement)
+     - 796,012 (placement)
+     - 47.3% (placement)
+   * - 34
+     - 070d90a
+     - 6
+     - ``make signoff`` from a clean clone of 49b6d40 (run 33's tree, platform Liberty); SIGNOFF FAIL: the tree's nets named as their buffers stopped every netlist check and sign-off's extraction of 1,341 clock nets; run 34b repeats its ECO at a 0.30 ns margin
+     - +0.619 (placement), +0.628 (clock tree), +0.500 (global routing), +0.007 (routed, extracted), +0.185 (final, extracted), +0.185 (sign-off, clock nets unextracted); run 34b: +0.304 (final, extracted)
+     - 0.0 at every stage
+     - -0.208, +0.056, +0.083, -0.003, +0.081, +0.081 (sign-off)
+     - 0 (global routing); 0 in each ECO reroute
+     - 0 (router); sign-off: DRC and LVS passed
+     - 47,202 (placement)
+     - 796,012 (placement); 842,268 (sign-off)
+     - 47.3% (placement), 48.9% (final)
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -366,6 +402,8 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``23_weak_drivers.rst``, ``24_balanced_trees.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
-``31_baseline.rst`` (with ``31_manifest.txt``),
+``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
+(runs 32 and 33), ``34_confirm.rst``, ``power_breakdown_run28.rst``,
+``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).

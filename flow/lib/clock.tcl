@@ -43,9 +43,10 @@ proc clock_groups {items max_count max_span} {
                  [clock_groups [lrange $items $first end] $max_count $max_span]]
 }
 
-# Create a clock buffer with its centre at x y (um) and an output net of
-# its own name, and return the instance. The input stays open when no net
-# is given.
+# Create a clock buffer with its centre at x y (um) and an output net named
+# after it, and return the instance. The input stays open when no net is
+# given. The net's name must differ from the instance's, because a Verilog
+# module can't hold a wire and a cell of one name.
 proc clock_buffer {cell name x y {input_net NULL}} {
   set top [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -54,7 +55,7 @@ proc clock_buffer {cell name x y {input_net NULL}} {
     error "clock: no cell $cell"
   }
   set inst [odb::dbInst_create $top $master $name]
-  set net [odb::dbNet_create $top $name]
+  set net [odb::dbNet_create $top ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   if {$input_net ne "NULL"} {

@@ -1,8 +1,9 @@
 # trg ECO
 
-# Keep 0.05 ns of setup in the last repair for the gap between the flow's
-# and sign-off's extraction.
-set block(eco_setup_margin) 0.05
+# Repair to +0.30 ns, so that sign-off keeps the +0.26 ns of run 26. The
+# flow reads sign-off's Liberty and its timing equals sign-off's, and the
+# routed database of run 34 came out at +0.007 ns.
+set block(eco_setup_margin) 0.30
 
 # Resize the driver of an SRAM input above 0.535 ns, 10% under the macro's
 # limit of 0.595 ns, because sign-off's extraction reads these nets slower
