@@ -10,7 +10,8 @@ second review of the revised plan. Rows C1 to C14 are faults found during
 closure, after the first signed-off runs, in the design, the flow, the
 checks and the documents. Rows K1 to K5 and L1 and L2 come from two
 reviews of the release 1.1 clock plan before its first trial, by working
-cases through it.
+cases through it. Rows F1 to F6 are faults of release 1.0 found after its
+release, in its clock tree, its timing and its rebuild on other machines.
 
 Bench runs are named as in ``+test=NAME``. Every bench run named below
 passes on the RTL, the synthesized netlist and the final netlist in
@@ -361,3 +362,59 @@ too.
        0.02 ns at typical with the nominal mix
      - clock stage log and ``clock_skew`` at the three corners on the first
        trial
+   * - F1
+     - Release 1.0's ``core_clk`` has a mean insertion delay of 3.011 ns at
+       the slow corner (35% of the period) and 0.740 ns of skew on the final
+       database (0.555 ns in run 26), and the typical corner is not measured
+     - serious
+     - A tree planned from the floorplan (specification, clock tree), with
+       the gates' registers gathered in placement; ``clock_skew`` reports
+       the typical corner and the global-routing stage
+     - runs 33 and 34: mean 1.569 ns and skew 0.306 ns at the tree, 0.341
+       ns at global routing (slow). The final skew is not yet measured with
+       every clock net extracted (run 34)
+   * - F2
+     - Setup WNS falls from +0.640 to +0.362 ns at the clock tree, and
+       sign-off setup from +0.260 (run 26) to +0.076 ns (run 28)
+     - moderate
+     - The planned tree's shorter clock paths, and an ECO margin of 0.30 ns
+       now that the flow's timing equals sign-off's
+     - run 34: +0.628 ns after the tree; run 34b: +0.304 ns on the final
+       database in the flow; sign-off of a run with both is still to come
+   * - F3
+     - The tree builder spaced buffers every 70 um and padded short
+       branches with 265 ``sg13g2_buf_16``, and about 370 gates crowded the
+       core's middle beside byte groups spread over 300 um
+     - moderate
+     - Buffers only at branch points, gates beside their gathered
+       registers, no padding
+     - runs 32 to 34: 1,975 clock cells and 43,000 um2 against 3,329 and
+       104,916 um2 on the same placement
+   * - F4
+     - One delay cell and 13 buffers delay ``axi_clk`` only to match 3 ns of
+       ``core_clk``, and the pins' window rests on that match at every
+       corner
+     - minor
+     - The chain is sized from the new latency, and the two means are held
+       within 0.07 ns at three corners
+     - runs 33 and 34: one delay cell and two buffers, means within
+       0.035 ns at every corner at the tree stage
+   * - F5
+     - On the same final database the flow read -0.068 ns and sign-off
+       +0.076 ns (run 28), and the ECO repairs from the flow's figure
+     - serious
+     - The flow reads the cells' Liberty that sign-off reads (the kit's
+       newer copy gives every input pin a capacitance range), and the final
+       timing reads its SPEF before and after the constraints
+     - ``runs/timing_correlation_run28.rst``: both +0.076 ns on run 28's
+       database; run 34: flow +0.185 ns, sign-off +0.185 ns (clock nets
+       partly unextracted)
+   * - F6
+     - A rebuild of release 1.0 on another machine departs from run 28 at
+       the floorplan, and its record check fails
+     - serious
+     - Registers that share a pin are ordered by name, not by handle;
+       every ``make signoff`` writes a manifest of stage hashes and tools
+     - runs 30 and 31 equal each other at every stage; run 28 reproduced
+       with malloc on transparent huge pages; the fixed floorplan is equal
+       under three allocator settings
