@@ -38,9 +38,15 @@ fails.
   record check alone (13,282 excepted endpoints against 13,264 recorded,
   and the wire length against 5.0786e6 um). The integration notes give
   every figure that moves.
-- The main branch carries flow library 1.1, whose floorplan no longer
-  depends on the host. Its design differs from release 1.0's and has no
-  sign-off run of its own yet, so no figure below describes it.
+- The main branch is on its way to release 1.1 and is not released. It
+  carries flow library 1.1 (the floorplan no longer depends on the host,
+  the cells' Liberty is the one sign-off reads, and `core_clk` has a
+  planned tree) and an ECO margin of 0.30 ns. Its one full run, run 34,
+  ended in `SIGNOFF FAIL`, because the tree's nets were named as their
+  buffers, which the netlist checks refuse. That naming is fixed, and the
+  fix was checked at the clock stage only. No `make signoff` of the main
+  branch has passed, and no figure below describes it. Run 34's stage
+  figures are in `runs/34_confirm.rst`.
 
 Every figure below comes from run 28, `make signoff` on a clean clone of
 commit e97a461, whose flow, RTL and sign-off configuration run 29 repeated
