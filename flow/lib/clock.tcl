@@ -164,7 +164,10 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
       # gate is a weak driver: 0.33 ns at the slow corner into an
       # sg13g2_buf_16 and its wire, against about 0.16 ns into an
       # sg13g2_buf_4.
-      set items [clock_level $registers $leaf_cell 8 $leaf_span clock_gate_leaf]
+      # A root that drives the registers itself is an sg13g2_buf_8 class
+      # cell, because a gathered byte legalizes to up to about 50 fF.
+      set root_cell [expr {[llength [clock_groups $registers 8 $leaf_span]] == 1 ? $twig_cell : $leaf_cell}]
+      set items [clock_level $registers $root_cell 8 $leaf_span clock_gate_leaf]
       set depth 2
       foreach span [list $twig_span $branch_span 1e9] {
         if {[llength $items] <= 1} break
@@ -249,7 +252,7 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
 
   # three levels under each tap, and more tap buffers where one has over
   # eight loads
-  set counts [dict create leaf 0 twig 0 branch 0 tap 0 macro [llength $macro_pins] gates [llength $gates]]
+  set counts [dict create leaf 0 twig 0 branch 0 tap 0 macro [llength $macro_pins] gates [llength $gates] hung {}]
   foreach tap $taps {
     set tap_buffer [dict get $placed $tap]
     lassign [lrange [lsearch -inline -index 0 $plan $tap] 2 3] tap_x tap_y
@@ -297,6 +300,7 @@ proc build_planned_tree {port plan taps cells spans gate_cells macro_roots macro
         }
       }
       $iterm connect [[[dict get $placed $entry] findITerm A] getNet]
+      dict lappend counts hung [list [$iterm getInst] $entry]
     }
   }
   # the widest net of the tree
@@ -334,6 +338,99 @@ proc upsize_clock_drivers {clocks limit cell} {
     }
   }
   return $changed
+}
+
+# Return the register and macro clock pins below a clock buffer, through
+# further buffers and clock gates.
+proc clock_pins_below {inst} {
+  set pins {}
+  set net [[$inst getFirstOutput] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [$iterm getInst]
+    set output [$load getFirstOutput]
+    if {![[$load getMaster] isBlock] && $output ne "NULL" && [$output getNet] ne "NULL"
+        && [[$iterm getMTerm] getName] in {A CLK} && [[$output getMTerm] getName] in {X GCLK}} {
+      lappend pins {*}[clock_pins_below $load]
+    } else {
+      lappend pins [sta::find_pin [$load getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+  return $pins
+}
+
+# Give the buffers of each tap whose clock pins arrive earlier than the
+# mean of all taps by more than margin ns at the slow corner the given
+# cell, and return the taps changed.
+proc balance_taps {taps cell margin} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set top [ord::get_db_block]
+  set total 0.0
+  set count 0
+  foreach tap $taps {
+    set buffers [list [$top findInst $tap]]
+    foreach inst [$top getInsts] {
+      if {[string match ${tap}_* [$inst getName]]} {
+        lappend buffers $inst
+      }
+    }
+    set sum 0.0
+    set pins 0
+    foreach buffer $buffers {
+      foreach pin [clock_pins_below $buffer] {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr pins
+      }
+    }
+    set members($tap) $buffers
+    set mean($tap) [expr {$sum / max(1, $pins)}]
+    set total [expr {$total + $sum}]
+    incr count $pins
+  }
+  set overall [expr {$total / $count}]
+  set changed {}
+  foreach tap $taps {
+    if {$mean($tap) < $overall - $margin} {
+      foreach buffer $members($tap) {
+        replace_cell [sta::find_instance [$buffer getName]] $cell
+      }
+      lappend changed $tap
+    }
+  }
+  return $changed
+}
+
+# Hang each gate of hung {{gate entry} ...}, which hangs on the input of a
+# plan entry, one entry higher where its clock pins arrive later than the
+# mean of the clock's register pins by more than margin ns at the slow
+# corner. A gate with a subtree of its own drives a root buffer that loads
+# it with a long net, and the pair can take a stage more than two buffers.
+# Return the gates moved.
+proc raise_late_gates {clock hung plan margin} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [get_pins [all_registers -clock [get_clocks $clock] -clock_pins]] {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set overall [expr {$sum / $count}]
+  set moved {}
+  foreach item $hung {
+    lassign $item gate entry
+    set pins [clock_pins_below $gate]
+    set mean [expr {[tcl::mathop::+ 0.0 {*}[lmap pin $pins {get_property $pin arrival_max_rise}]] / [llength $pins]}]
+    if {$mean <= $overall + $margin} continue
+    set parent [lindex [lsearch -inline -index 0 $plan $entry] 4]
+    set above [[[ord::get_db_block] findInst $parent] findITerm A]
+    set iterm [$gate findITerm CLK]
+    $iterm disconnect
+    $iterm connect [$above getNet]
+    lappend moved [$gate getName]
+  }
+  return $moved
 }
 
 # Move the single driver of each clock gate's enable next to the gate,

@@ -90,6 +90,21 @@ puts [format "clock: core_clk tree of %d planned buffers, %d taps, %d branch, %d
 puts "clock: [dict get $counts gates] clock gates by the depth of their subtree (stages: gates): [dict get $counts depths]"
 puts "clock: widest core_clk tree net [dict get $counts widest] loads"
 
+# Legalize the new buffers before the tree is balanced, because the legalizer
+# moves some of them tens of microns in the dense register file.
+detailed_placement
+
+# Hang a gate above the taps one level higher where its registers arrive
+# more than 0.1 ns, about two thirds of a stage, after the mean.
+set raised [raise_late_gates core_clk [dict get $counts hung] $plan 0.1]
+puts "clock: [llength $raised] clock gates above the taps hung one level higher: $raised"
+
+# Slow down the taps of sparse regions, whose lighter levels below run
+# early, by an sg13g2_buf_8 in place of the sg13g2_buf_16, about 0.05 ns at
+# a tap's load.
+set slowed [balance_taps $taps sg13g2_buf_8 0.03]
+puts "clock: [llength $slowed] core_clk taps more than 0.03 ns early made sg13g2_buf_8: $slowed"
+
 # The small trees of axi_clk and trace_clk stay with the tree builder, on
 # sg13g2_buf_4 or larger, because sg13g2_buf_2 reaches 150 ps of clock slew
 # at the slow corner with about 45 fF. Leaves stay within the kit's fanout
