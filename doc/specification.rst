@@ -353,8 +353,9 @@ takes about as long as an ``sg13g2_buf_8`` when it drives only a small
 buffer beside it (0.16 against 0.15 ns at the slow corner), but 0.27 ns
 and 200 ps of slew with eight registers on it, and 0.33 ns into an
 ``sg13g2_buf_16``. Each gate with more than one register therefore drives
-one root buffer beside it (never an ``sg13g2_buf_16``, into which the
-read data gate took 0.34 ns), and the gate hangs on the level that its subtree's depth gives it, so that every
+one root buffer beside it (an ``sg13g2_buf_8`` where it drives the
+registers, never an ``sg13g2_buf_16``, into which the read data gate took
+0.34 ns), and the gate hangs on the level that its subtree's depth gives it, so that every
 register has the same count of stages. A gate deeper than the tap's levels
 hangs on the plan's net at its height. A gate with a
 single register drives it directly from the leaf level, next to the
@@ -375,14 +376,15 @@ Balance
 ^^^^^^^
 
 Sparse regions have lighter levels and run early, and the taps' means
-span 1.545 to 1.697 ns at the slow corner in run 33. A balance after
-legalization was measured on run 33's placement with the clock stage alone:
-every tap more than 0.03 ns before the mean of all taps made an
-``sg13g2_buf_8``, the read data gate hung one level higher while its
-registers arrive more than 0.1 ns late, and gate roots that drive registers
-made ``sg13g2_buf_8``. It took the skew before repair from 0.307 to
-0.261 ns. It is not in the flow yet, because it has had no run through
-repair and routing.
+span 1.545 to 1.697 ns at the slow corner in run 33. The clock stage
+therefore balances the tree after it is legalized: every tap more than
+0.03 ns before the mean of all taps becomes an ``sg13g2_buf_8``, a gate
+above the taps hangs one level higher while its registers arrive more than
+0.1 ns late (the read data gate), and a gate's root that drives registers
+is an ``sg13g2_buf_8``. On run 33's placement (run 36, 4 threads) this took
+the slow skew from 0.306 to 0.261 ns at the tree and from 0.341 to 0.290 ns
+at global routing, with setup +0.602 ns after the tree and +0.503 ns at
+global routing.
 
 Latency and skew budget
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -420,8 +422,8 @@ measured on run 33's tree at the slow corner:
 The mean comes to about 1.57, 1.00 and 0.68 ns at the slow, typical and
 fast corners. The spread of the loads sets the skew, 0.31, 0.19 and
 0.11 ns at the tree stage of run 33, of which the read data gate and the
-sparse taps take about 0.1 ns at the slow corner, the part that the
-balance above would remove. From the tree to global routing the skew grew by
+sparse taps take about 0.1 ns at the slow corner. The balance above
+removed 0.045 ns of it at the tree in run 36. From the tree to global routing the skew grew by
 0.035 ns in run 33 against 0.096 ns with the old tree, and run 28's old
 tree grew 0.25 ns up to the final database. With the growth from global
 routing to the routed database assumed to be at most that from the tree to

@@ -391,6 +391,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 47,202 (placement)
      - 796,012 (placement); 842,268 (sign-off)
      - 47.3% (placement), 48.9% (final)
+   * - 36
+     - 070d90a
+     - 6
+     - as run 33 (its placement, 4 threads) with the tree balanced after legalization: early taps and register-driving gate roots on ``sg13g2_buf_8``, the read data gate one level higher (skew 0.261 ns at the tree, 0.290 ns at global routing, mean 1.561 ns, slow)
+     - +0.619 (placement), +0.602 (clock tree), +0.503 (global routing)
+     - 0.0
+     - -0.208, +0.058, +0.080
+     - 0 (global routing)
+     - not routed
+     - 47,202 (placement)
+     - 796,012 (placement)
+     - 47.3% (placement)
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -403,7 +415,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``36_tap_balance.rst``, ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).
