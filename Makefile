@@ -290,8 +290,18 @@ update_power_sources: $(BUILD)/$(DESIGN)_power.toml
 final_floorplan: $(BUILD)/6_final.odb
 	FLOORPLAN_STAGE=final $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/6_final.odb
 
+# targets of release 1.1, judged by the project's own checks (power: 10% below
+# the rebuild of release 1.0, run 31, 41.23 mW)
+TARGET_TREE_WNS_NS := 0.50
+TARGET_SIGNOFF_WNS_NS := 0.26
+TARGET_FLOW_GAP_NS := 0.03
+TARGET_SKEW_NS := 0.35
+TARGET_LATENCY_NS := 2.2
+TARGET_POWER_MW := 37.10
+
 stage_wns:
-	$(PYTHON) scripts/stage_wns.py --logs $(BUILD) --report $(SIGNOFF_OUT)/report.json --out $(BUILD)/stage_wns.csv
+	$(PYTHON) scripts/stage_wns.py --logs $(BUILD) --report $(SIGNOFF_OUT)/report.json --out $(BUILD)/stage_wns.csv \
+	  --tree-target $(TARGET_TREE_WNS_NS) --signoff-target $(TARGET_SIGNOFF_WNS_NS) --flow-gap $(TARGET_FLOW_GAP_NS)
 
 # the global-routing estimate against the route stage's own slow extraction
 rc_correlation: $(BUILD)/5_1_grt.odb $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
@@ -315,13 +325,14 @@ supply_current: $(BUILD)/6_final.odb
 power_breakdown: $(BUILD)/6_final.odb
 	$(PYTHON) scripts/power_breakdown.py --odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics \
 	  --activity $(SIGNOFF_OUT)/activity/activity.tcl --report $(SIGNOFF_OUT)/report.json \
-	  --build build/power_breakdown --out build/power_breakdown/power_breakdown.csv
+	  --build build/power_breakdown --out build/power_breakdown/power_breakdown.csv --max-mw $(TARGET_POWER_MW)
 
 # skew and insertion delay of each clock after the tree, at global routing
 # and at sign-off, at the slow, typical and fast corners
 clock_skew: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	$(PYTHON) scripts/clock_skew.py --stages cts,grt,final --cts-odb $(BUILD)/4_cts.odb --grt-odb $(BUILD)/5_1_grt.odb \
-	  --final-odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics --build build/clock_skew --threads 4
+	  --final-odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics --build build/clock_skew --threads 4 \
+	  --max-skew $(TARGET_SKEW_NS) --max-latency $(TARGET_LATENCY_NS)
 
 # the kit's antenna deck without its allowance for a driver that only a
 # higher metal joins, on the final GDS

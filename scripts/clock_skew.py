@@ -154,7 +154,7 @@ def write_table(rows, path):
                             + [f"{row['max_slew_ps']:.1f}"])
 
 
-def judge(rows, stages):
+def judge(rows, stages, max_skew=None, max_latency=None):
     """Print the figures and return the list of failures."""
     failures = []
     for stage in stages:
@@ -176,6 +176,22 @@ def judge(rows, stages):
     extra = sorted({row["clock"] for row in rows} - set(CLOCKS))
     if extra:
         failures.append(f"unexpected clocks {', '.join(extra)}")
+
+    # targets on the final database, core_clk at the slow corner
+    if max_skew is None and max_latency is None:
+        return failures
+    found = [row for row in rows if (row["stage"], row["corner"], row["clock"]) == ("final", "slow", "core_clk")]
+    if len(found) != 1:
+        failures.append("no final slow core_clk row to judge the targets on")
+        return failures
+    row = found[0]
+    for figure, value, bound in (("skew", row["skew_ns"], max_skew), ("mean insertion delay", row["mean_latency_ns"], max_latency)):
+        if bound is None:
+            continue
+        result = "met" if value <= bound else "missed"
+        say(f"target: final slow core_clk {figure} {value:.3f} ns, at most {bound:.3f} ns, {result}")
+        if value > bound:
+            failures.append(f"final slow core_clk {figure} {value:.3f} ns over {bound:.3f} ns")
     return failures
 
 
@@ -197,6 +213,9 @@ def main():
     parser.add_argument("--build", default="build/clock_skew", help="work folder (default build/clock_skew)")
     parser.add_argument("--threads", type=int, default=4, help="OpenROAD threads (default 4)")
     parser.add_argument("--timeout", type=int, default=3600, help="time-out of each session in s (default 3600)")
+    parser.add_argument("--max-skew", type=float, help="target: core_clk skew on the final database, slow corner, ns")
+    parser.add_argument("--max-latency", type=float,
+                        help="target: core_clk mean insertion delay on the final database, slow corner, ns")
     args = parser.parse_args()
 
     stages = [stage.strip() for stage in args.stages.split(",") if stage.strip()]
@@ -207,7 +226,7 @@ def main():
     if args.table:
         rows = read_table(args.table)
         say(f"read {len(rows)} rows from {args.table}")
-        failures = judge(rows, stages)
+        failures = judge(rows, stages, args.max_skew, args.max_latency)
         if failures:
             raise Failure("; ".join(failures))
         return
@@ -242,7 +261,7 @@ def main():
     write_table(rows, table)
     say(f"wrote {table}")
 
-    failures = judge(rows, stages)
+    failures = judge(rows, stages, args.max_skew, args.max_latency)
     if failures:
         raise Failure("; ".join(failures))
 

@@ -93,6 +93,7 @@ def main():
     parser.add_argument("--config", default="signoff/trg.toml", help="sign-off configuration, for its power corner")
     parser.add_argument("--build", default="build/power_breakdown", help="work folder")
     parser.add_argument("--out", default="build/power_breakdown/power_breakdown.csv", help="table to write")
+    parser.add_argument("--max-mw", type=float, help="target: sign-off's power at most this, in mW")
     args = parser.parse_args()
     build = Path(args.build).resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -224,6 +225,13 @@ def main():
                 stream.write(unit + "," + ",".join(f"{values[category] * 1e3:.3f}" for category in CATEGORIES)
                              + f",{sum(values.values()) * 1e3:.3f}\n")
         say(f"wrote {table}")
+
+        # power target on sign-off's own figure
+        if args.max_mw is not None:
+            result = "met" if signoff_mw <= args.max_mw else "missed"
+            say(f"target: sign-off's power {signoff_mw:.2f} mW, at most {args.max_mw:.2f} mW, {result}")
+            if signoff_mw > args.max_mw:
+                raise Failure(f"sign-off's power {signoff_mw:.2f} mW over the target {args.max_mw:.2f} mW")
     except Failure as failure:
         say(f"FAIL: {failure}")
         return 1

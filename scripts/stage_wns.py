@@ -61,6 +61,10 @@ def main():
     parser.add_argument("--report", default="build/signoff/trg/report.json",
                         help="sign-off report (default build/signoff/trg/report.json)")
     parser.add_argument("--out", default="build/trg/stage_wns.csv", help="table to write (default build/trg/stage_wns.csv)")
+    parser.add_argument("--tree-target", type=float, help="target: least setup WNS after the clock tree, ns")
+    parser.add_argument("--signoff-target", type=float, help="target: least setup WNS at sign-off, ns")
+    parser.add_argument("--flow-gap", type=float,
+                        help="target: largest difference between the flow's final setup WNS and sign-off's, ns")
     args = parser.parse_args()
 
     # read each stage
@@ -81,6 +85,35 @@ def main():
         failed |= result != "pass"
         say(f"{stage}: setup WNS {setup:.3f} ns, at least {least:.2f} ns, {result} ({source})")
         rows.append([stage, number(setup, 3), number(total, 1), number(hold, 3), f"{least:.2f}", result])
+
+    # targets above the bars
+    measured = {row[0]: float(row[1]) for row in rows if row[1] != ""}
+    for stage, least in (("4_cts", args.tree_target), ("signoff", args.signoff_target)):
+        if least is None:
+            continue
+        if stage not in measured:
+            rows.append([f"{stage} target", "", "", "", f"{least:.2f}", "missing"])
+            failed = True
+            continue
+        result = "met" if measured[stage] >= least else "missed"
+        failed |= result != "met"
+        say(f"target: {stage} setup WNS {measured[stage]:.3f} ns, at least {least:.2f} ns, {result}")
+        rows.append([f"{stage} target", f"{measured[stage]:.3f}", "", "", f"{least:.2f}", result])
+
+    # the flow's final figure against sign-off's
+    if args.flow_gap is not None:
+        figures, source = read_log(Path(args.logs) / "6_final_extract_slow.log", "6_final_extracted")
+        if figures is None or "signoff" not in measured:
+            say(f"ERROR {source if figures is None else 'no sign-off figure'}")
+            rows.append(["6_final_extracted gap", "", "", "", "", "missing"])
+            failed = True
+        else:
+            gap = figures[0] - measured["signoff"]
+            result = "met" if abs(gap) <= args.flow_gap else "missed"
+            failed |= result != "met"
+            say(f"target: flow's final setup WNS {figures[0]:.3f} ns against sign-off's {measured['signoff']:.3f} ns, "
+                f"difference {gap:+.3f} ns, at most {args.flow_gap:.2f} ns, {result}")
+            rows.append(["6_final_extracted gap", f"{gap:+.3f}", "", number(figures[2], 3), "", result])
 
     # write and print the table
     header = ["stage", "setup_wns_ns", "setup_tns_ns", "hold_wns_ns", "least_setup_wns_ns", "result"]
