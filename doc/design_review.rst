@@ -370,17 +370,18 @@ too.
      - A tree planned from the floorplan (specification, clock tree), with
        the gates' registers gathered in placement; ``clock_skew`` reports
        the typical corner and the global-routing stage
-     - runs 33 and 34: mean 1.569 ns and skew 0.306 ns at the tree, 0.341
-       ns at global routing (slow). The final skew is not yet measured with
-       every clock net extracted (run 34)
+     - release 1.1 (run 38): mean 1.559 ns on the final database (slow);
+       skew 0.261 ns at the tree and 0.290 ns at global routing, but
+       0.396 ns on the final database, over the 0.35 ns target and open
+       in the pending list; typical skew 0.254 ns
    * - F2
      - Setup WNS falls from +0.640 to +0.362 ns at the clock tree, and
        sign-off setup from +0.260 (run 26) to +0.076 ns (run 28)
      - moderate
      - The planned tree's shorter clock paths, and an ECO margin of 0.30 ns
        now that the flow's timing equals sign-off's
-     - run 34: +0.628 ns after the tree; run 34b: +0.304 ns on the final
-       database in the flow; sign-off of a run with both is still to come
+     - release 1.1 (run 38): +0.602 ns after the tree and +0.316 ns at
+       sign-off
    * - F3
      - The tree builder spaced buffers every 70 um and padded short
        branches with 265 ``sg13g2_buf_16``, and about 370 gates crowded the
@@ -389,7 +390,8 @@ too.
      - Buffers only at branch points, gates beside their gathered
        registers, no padding
      - runs 32 to 34: 1,975 clock cells and 43,000 um2 against 3,329 and
-       104,916 um2 on the same placement
+       104,916 um2 on the same placement; release 1.1 (run 38): clock
+       network 22.1 mW against run 31's 31.2 mW
    * - F4
      - One delay cell and 13 buffers delay ``axi_clk`` only to match 3 ns of
        ``core_clk``, and the pins' window rests on that match at every
@@ -397,8 +399,10 @@ too.
      - minor
      - The chain is sized from the new latency, and the two means are held
        within 0.07 ns at three corners
-     - runs 33 and 34: one delay cell and two buffers, means within
-       0.035 ns at every corner at the tree stage
+     - release 1.1 (run 38): one delay cell and two buffers; means
+       0.092, 0.031 and 0.007 ns apart on the final database (slow,
+       typical, fast), over the 0.07 ns acceptance at the slow corner;
+       crossing hold +0.189 ns at worst (fast)
    * - F5
      - On the same final database the flow read -0.068 ns and sign-off
        +0.076 ns (run 28), and the ECO repairs from the flow's figure
@@ -407,8 +411,7 @@ too.
        newer copy gives every input pin a capacitance range), and the final
        timing reads its SPEF before and after the constraints
      - ``runs/timing_correlation_run28.rst``: both +0.076 ns on run 28's
-       database; run 34: flow +0.185 ns, sign-off +0.185 ns (clock nets
-       partly unextracted)
+       database; release 1.1 (run 38): flow and sign-off both +0.316 ns
    * - F6
      - A rebuild of release 1.0 on another machine departs from run 28 at
        the floorplan, and its record check fails
@@ -417,4 +420,6 @@ too.
        every ``make signoff`` writes a manifest of stage hashes and tools
      - runs 30 and 31 equal each other at every stage; run 28 reproduced
        with malloc on transparent huge pages; the fixed floorplan is equal
-       under three allocator settings
+       under three allocator settings; runs 37 and 38 equal at every
+       stage on one machine. A rebuild of release 1.1 on another host was
+       not run

@@ -470,6 +470,49 @@ database follows from that, and going further needs clock gating in the
 RTL, which is a change for its own review. The final utilization falls by
 about two points from run 28's 51.2%, inside 48% to 52%.
 
+Release 1.1 as built
+^^^^^^^^^^^^^^^^^^^^
+
+Run 38, the release run of release 1.1, measured the tree against these
+limits with ``make clock_skew`` (estimates at the tree and at global
+routing, sign-off's SPEF on the final database) and sign-off's power check.
+
+.. list-table:: ``core_clk`` in run 38, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Clock tree stage
+     - Global routing
+     - Final database
+   * - Skew
+     - 0.261 ns
+     - 0.290 ns
+     - 0.396 ns, over the limit
+   * - Mean insertion delay
+     - 1.561 ns
+     - 1.625 ns
+     - 1.559 ns
+   * - ``axi_clk`` mean less ``core_clk`` mean
+     - +0.053 ns
+     - +0.025 ns
+     - +0.092 ns, over the acceptance
+   * - Clock network power, workload
+     - not measured
+     - not measured
+     - 22.1 mW, over the limit
+
+The stage limits held at the tree and at global routing, but the skew grew
+by 0.106 ns after global routing, against the 0.035 ns that the budget
+assumed. Once extracted, the mean fell by 0.07 ns while the latest gated
+bytes stayed late. Nine of the 6,250 clock pins lie outside the best
+window of 0.35 ns, the registers of one clock gate in the condition masks
+and one more, whose ``sg13g2_slgcp_1`` takes 0.28 ns into its root buffer
+where a twig buffer takes 0.12 ns. Every setup and hold path meets
+sign-off with that skew, and the crossing paths between ``core_clk`` and
+``axi_clk`` keep at least 0.189 ns of hold at the fast corner. The clock
+network's 22.1 mW comes with the block's 32.02 mW, below the release
+target of 37.10 mW.
+
 ``axi_clk`` and ``trace_clk``
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -480,8 +523,10 @@ chain at the pin makes up the difference to ``core_clk``'s mean, so that the
 domains. The chain is sized from one stage of ``sg13g2_dlygate4sd3_1`` and
 one of ``sg13g2_buf_4`` measured at the slow and fast corners, with the mix
 that leaves the smaller error at both: one delay cell and two buffers in
-run 33, which left the means 0.03, 0.00 and 0.01 ns apart at the three
-corners after repair. ``trace_clk`` has no path to the other clocks, and its
+run 33 and in release 1.1 (run 38). In run 38 the means were 0.05 ns
+apart at the tree stage (slow), and 0.092, 0.031 and 0.007 ns apart at the
+slow, typical and fast corners on the final database, where the chain is
+sized from estimates that the extraction of ``core_clk``'s tree undercuts. ``trace_clk`` has no path to the other clocks, and its
 260 registers in the two capture strips keep the tree builder's tree. The
 buffer in front of any ``axi_clk`` or ``trace_clk`` clock pin over 0.18 ns
 of slew at the slow corner becomes an ``sg13g2_buf_16`` at the tree stage.

@@ -391,6 +391,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 47,202 (placement)
      - 796,012 (placement); 842,268 (sign-off)
      - 47.3% (placement), 48.9% (final)
+   * - 35
+     - 070d90a
+     - 6
+     - ``make signoff`` from a clean clone of 56f67dc (run 34 with the tree's net names fixed and the ECO margin at 0.30 ns); SIGNOFF FAIL on the record check alone, against release 1.0's record; power 32.08 mW; final core_clk skew 0.421 ns (slow)
+     - +0.619 (placement), +0.628 (clock tree), +0.500 (global routing), -0.025 (routed, extracted), +0.301 (final, extracted), +0.301 (sign-off)
+     - 0.0 at every stage
+     - -0.208, +0.056, +0.083, +0.057, +0.083, +0.083 (sign-off)
+     - 0 (global routing); 0 in each ECO reroute
+     - 0 (router); sign-off: DRC and LVS passed
+     - 47,202 (placement)
+     - 796,012 (placement); 842,016 (sign-off)
+     - 47.3% (placement), 48.9% (final)
    * - 36
      - 070d90a
      - 6
@@ -403,6 +415,30 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 47,202 (placement)
      - 796,012 (placement)
      - 47.3% (placement)
+   * - 37
+     - 070d90a
+     - 6
+     - ``make signoff`` from a clean clone of 177e63c (run 36's tap balance), stopped at its sign-off step; ``make record`` on its build: SIGNOFF PASS, record written; power 32.02 mW; final core_clk skew 0.396 ns (slow)
+     - +0.619 (placement), +0.602 (clock tree), +0.503 (global routing), -0.173 (routed, extracted), +0.316 (final, extracted), +0.316 (sign-off)
+     - 0.0 at every stage
+     - -0.208, +0.058, +0.080, +0.060, +0.074, +0.074 (sign-off)
+     - 0 (global routing); 0 in each ECO reroute
+     - 0 (router); sign-off: DRC and LVS passed
+     - 47,202 (placement)
+     - 796,012 (placement); 845,492 (sign-off)
+     - 47.3% (placement), 49.0% (final)
+   * - 38
+     - 070d90a
+     - 6
+     - release 1.1: ``make signoff`` from a clean clone of 077fc8d (run 37's flow with its record); SIGNOFF PASS with the lock and record checks judging; every stage output equal to run 37's
+     - as run 37
+     - 0.0 at every stage
+     - as run 37
+     - as run 37
+     - as run 37
+     - 47,202 (placement)
+     - 796,012 (placement); 845,492 (sign-off)
+     - 47.3% (placement), 49.0% (final)
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -415,7 +451,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``36_tap_balance.rst``, ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).
