@@ -5,9 +5,12 @@ trg is handed to chip integration as a hard block with its GDS, LEF, Liberty
 timing model, netlist, SPEF and constraints. These notes give what the chip
 must provide around it and how you use its views. Port and register
 behaviour is in Interface, and the budgets behind the figures below are
-derived in Specification. Every figure names its run. The figures come from
-run 28, whose flow, RTL and sign-off configuration the release run, run 29,
-repeated.
+derived in Specification. Every figure names its run. The figures describe
+release 1.1 and come from its release run, run 38, which is ``make signoff``
+from a clean clone of commit 077fc8d at the flow's 8 threads. It ended in
+``SIGNOFF PASS`` with every check judging, the lock and record checks
+included. Only the comparison of release 1.0's rebuilds, at the end, keeps
+the runs of release 1.0.
 
 Clocks
 ------
@@ -28,10 +31,16 @@ divider may be used, but the divider must not skip or add an edge while
 either domain is out of reset.
 
 Inside the block the ``axi_clk`` tree is delayed by a chain of one
-``sg13g2_dlygate4sd3_1`` and 13 ``sg13g2_buf_4`` (run 28), sized from the gap
-at the slow and fast corners, so that its mean insertion delay matches
-``core_clk``'s. The remaining difference is timed by sign-off together with
-the window.
+``sg13g2_dlygate4sd3_1`` and two ``sg13g2_buf_4`` (run 38), sized at the
+clock tree stage from the gap at the slow and fast corners, so that its mean
+insertion delay matches ``core_clk``'s. On the final database ``axi_clk``
+arrives on average 0.092 ns after ``core_clk`` at the slow corner, 0.032 ns
+at the typical and 0.007 ns at the fast corner (run 38). The slow figure is
+above the specification's 0.07 ns. Sign-off times the remaining difference
+together with the window. ``make crossing_hold`` lists hold on every path
+between the two clocks with the window and sign-off's SPEF, 44 endpoints
+from ``core_clk`` to ``axi_clk`` and 781 in the other direction, and the
+worst is +0.189 ns at the fast corner (run 38).
 
 .. list-table:: ``axi_clk`` phase at the block's pins
    :header-rows: 1
@@ -43,28 +52,26 @@ the window.
      - Run
    * - slow (1.08 V, 125 C)
      - ±0.15 ns
-     - 3.011
-     - 2.985
-     - run 28
+     - 1.559
+     - 1.651
+     - run 38
    * - typical (1.20 V, 25 C)
      - ±0.15 ns
-     - 1.879
-     - 1.853
-     - run 28
+     - 0.994
+     - 1.025
+     - run 38
    * - fast (1.32 V, -40 C)
      - ±0.15 ns
-     - 1.257
-     - 1.247
-     - run 28
+     - 0.676
+     - 0.683
+     - run 38
 
-The mean insertion delays are sign-off's mean clock arrivals at the
-registers. The range and skew of each clock come from ``make clock_skew`` on
-the final database with sign-off's SPEF of the corner, over every register
-and SRAM clock pin of the clock. The script reads the slow and fast corners
-only, so the typical skew was not measured. Sign-off's largest skew between
-the port registers of one clock is 0.282 ns (run 28).
+The insertion delays and skews come from ``make clock_skew`` on the final
+database with sign-off's SPEF of the corner, over every register and SRAM
+clock pin of the clock, at all three corners. The script's means agree
+with sign-off's mean clock arrivals to 1 ps.
 
-.. list-table:: Clock insertion delay and skew, run 28
+.. list-table:: Clock insertion delay and skew on the final database, run 38
    :header-rows: 1
 
    * - Clock
@@ -74,53 +81,92 @@ the port registers of one clock is 0.282 ns (run 28).
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 3.011
-     - 2.715 to 3.455
-     - 0.740
+     - 1.559
+     - 1.408 to 1.804
+     - 0.396
    * - ``core_clk``
      - typical
-     - 1.879
-     - not measured
-     - not measured
+     - 0.994
+     - 0.889 to 1.143
+     - 0.254
    * - ``core_clk``
      - fast
-     - 1.257
-     - 1.133 to 1.453
-     - 0.319
+     - 0.676
+     - 0.603 to 0.766
+     - 0.163
    * - ``axi_clk``
      - slow
-     - 2.985
-     - 2.977 to 2.997
-     - 0.021
+     - 1.651
+     - 1.637 to 1.666
+     - 0.029
    * - ``axi_clk``
      - typical
-     - 1.853
-     - not measured
-     - not measured
+     - 1.025
+     - 1.017 to 1.035
+     - 0.018
    * - ``axi_clk``
      - fast
-     - 1.247
-     - 1.242 to 1.252
-     - 0.009
+     - 0.683
+     - 0.678 to 0.690
+     - 0.012
    * - ``trace_clk``
      - slow
-     - 1.857
-     - 1.782 to 1.965
-     - 0.183
+     - 1.958
+     - 1.894 to 2.101
+     - 0.207
    * - ``trace_clk``
      - typical
-     - 1.150
-     - not measured
-     - not measured
+     - 1.210
+     - 1.170 to 1.306
+     - 0.136
    * - ``trace_clk``
      - fast
-     - 0.763
-     - 0.732 to 0.816
-     - 0.084
+     - 0.795
+     - 0.770 to 0.864
+     - 0.094
 
-The ``core_clk`` skew at the slow corner rose from 0.555 ns in run 26 to
-0.740 ns in run 28, with the tree builder's own clustering in place of the
-split of leaf nets after the tree. Timing at every corner holds with it.
+``core_clk``'s skew at the slow corner, 0.396 ns, is above release 1.1's
+target of 0.35 ns (Specification, Clock trees), and that target is listed
+as open. The latest pins are the eight registers of the byte
+``cond_mask[1260]`` to ``[1267]``, behind one clock gate, at 1.80 ns,
+against 1.758 ns for the latest of the other pins. Sign-off timing holds
+at every corner with this skew (setup +0.316 ns at the slow corner, hold
++0.074 ns at the fast corner, run 38).
+
+Sign-off's largest skew between the port registers of one clock, at the
+slow corner in ``func``, is 0.136 ns for ``core_clk`` over 160 port
+registers, 0.015 ns for ``axi_clk`` over 92 and 0.064 ns for ``trace_clk``
+over 258. In ``shift`` it is 0.143 ns for ``trace_clk``, whose two port
+registers there are the ends of chain 9 (run 38).
+
+Most of the planned ``core_clk`` tree's growth in skew comes after global
+routing. The table gives its skew at the clock tree stage (placement
+parasitics), at global routing (global-route parasitics) and on the final
+database (sign-off's SPEF).
+
+.. list-table:: ``core_clk`` skew by stage, run 38
+   :header-rows: 1
+
+   * - Stage
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+   * - clock tree
+     - 0.261
+     - 0.166
+     - 0.107
+   * - global routing
+     - 0.290
+     - 0.197
+     - 0.137
+   * - final database
+     - 0.396
+     - 0.254
+     - 0.163
+
+At the slow corner the skew grows by 0.029 ns from the tree to global
+routing and by 0.106 ns from global routing to the final database, while the
+mean insertion delay moves from 1.561 to 1.625 and back to 1.559 ns.
 
 The AXI4-Lite ports are timed against ``axi_clk`` at the block's pin. The
 outside share of each period is 7.7 ns on AXI4-Lite, 3.4 ns on the receive
@@ -185,8 +231,9 @@ Pins
 ----
 
 The die is 2,208.96 by 1,383.48 um. Positions are pin centres in um from the
-die's south-west corner, read from the final DEF of run 26. Pins of one row
-alternate between the two layers given.
+die's south-west corner, read from the final DEF of run 38, which gives the
+same figures as run 26's. Pins of one row alternate between the two layers
+given.
 
 .. list-table::
    :header-rows: 1
@@ -266,10 +313,11 @@ not be used to feed anything else.
 The block's power comes from its sustained ``workload`` run, with all eight
 lanes receiving and replying, and the supply current is that power over the
 corner's supply voltage. Sign-off measures it at the slow corner, and
-``make supply_current`` at each corner with the same activity. The two agree
-within 1% at the slow corner.
+``make supply_current`` at each corner with the same activity, on the final
+database with sign-off's SPEF of the corner. The two agree within 0.2% at
+the slow corner.
 
-.. list-table:: Power and supply current, run 28
+.. list-table:: Power and supply current, run 38
    :header-rows: 1
 
    * - Corner
@@ -277,19 +325,19 @@ within 1% at the slow corner.
      - Supply current (mA)
      - Source
    * - slow (1.08 V, 125 C)
-     - 41.59
-     - 38.5
-     - sign-off's power check (``make supply_current``: 41.96 mW, 38.85 mA)
+     - 32.02
+     - 29.65
+     - sign-off's power check (``make supply_current``: 31.99 mW, 29.62 mA)
    * - typical (1.20 V, 25 C)
-     - 51.58
-     - 42.99
+     - 38.93
+     - 32.44
      - ``make supply_current``, for information
    * - fast (1.32 V, -40 C)
-     - 63.20
-     - 47.88
+     - 47.17
+     - 35.74
      - ``make supply_current``, for information
 
-.. list-table:: Drop and current density at the slow corner, run 28
+.. list-table:: Drop and current density at the slow corner, run 38
    :header-rows: 1
 
    * - Figure
@@ -297,23 +345,26 @@ within 1% at the slow corner.
      - Measured
    * - Static drop, VDD
      - 1% for the block (3% in all)
-     - 0.16% (1.72 mV)
+     - 0.20% (2.18 mV)
    * - Static drop, VSS
      - 1% for the block (3% in all)
-     - 0.26% (2.76 mV)
+     - 0.25% (2.66 mV)
    * - Current density, worst segment
      - the kit's DC limits
-     - 31.5% of the limit (a Metal1 rail on VDD)
+     - 31.1% of the limit (a Metal1 rail on VSS)
+
+The drop is sign-off's, and the current density comes from
+``make current_density`` on the currents of sign-off's drop analysis.
 
 Decap and antennas
 ------------------
 
 The block holds 500 pF of the kit's decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``), placed before detailed routing where the block's drop is
-highest (14,917 cells in run 28). The drop analysis is static, so the
+highest (14,908 cells in run 38). The drop analysis is static, so the
 decap's effect on dynamic droop was not analysed.
 
-Every data input that the logic reads (293 in run 28) has an
+Every data input that the logic reads (293 in run 38) has an
 ``sg13g2_antennanp`` diode on its net inside the block, beside the input's
 port buffer, so that the chip's wire to the pin cannot charge that buffer's
 gate beyond the kit's antenna ratio. The three clock inputs (``core_clk``,
@@ -329,7 +380,8 @@ diffusion area of its driver or diode (``ANTENNADIFFAREA``), and the block's
 routed wire on each layer (``ANTENNAPARTIALMETALAREA``). Inside the block
 the flow repairs cumulative antenna ratios to 10% under the kit's limits. A
 stricter copy of the kit's antenna deck, which does not count a driver joined
-only through a higher metal, marks no gate in the GDS of runs 26 and 28.
+only through a higher metal, marks no gate in the GDS of run 38 (31 rule
+categories, no marker), as in runs 26 and 28.
 
 Scan
 ----
@@ -350,24 +402,24 @@ joins chains of different clocks must add one between them.
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
      - 781 each, 782 in chain 3 and 774 in chain 7
-     - run 28
+     - run 38
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``axi_clk``
      - 96
-     - run 28
+     - run 38
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``trace_clk``
      - 260
-     - run 28
+     - run 38
 
 Shift runs at 20 MHz on all three clocks with ``test_mode`` and ``scan_en``
 at 1, and the clock gates pass the clock while ``scan_en`` is 1. Hold the
 three reset pins high while shifting, because with ``test_mode`` at 1 each
 pin reaches its domain's flops directly. The scan shift simulation passes
 every chain of the final netlist with zeros and ones through every
-synchronizer flop (run 28).
+synchronizer flop (run 38).
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed by neither
 the ``func`` nor the ``shift`` constraints. In capture the reset pins drive
@@ -438,9 +490,10 @@ inside the arcs. They carry no arc for the block's internal paths, so the
 ``axi_clk`` window above is a condition that you meet and check at your
 clock pins, not one that the model checks. For flat timing, read the
 netlist with the SPEF of the corner and the block's SDC of the mode, which
-name only ports and leaf pins. The views of run 26 pass the check, and so do
-those of run 28 once the check compares the netlist with the database's fill
-cells alone, since the decap cells stay in the netlist for LVS.
+name only ports and leaf pins. The views of run 38 pass the check. Their
+Liberty models agree with the database within 0.06 ps on the 36 arcs
+compared at each corner, and the netlist holds the database's 65,409
+instances, its fill aside, with the decap cells kept for LVS.
 
 Rebuilding the block
 --------------------
@@ -459,9 +512,9 @@ and the same commit built with malloc on transparent huge pages
 (``GLIBC_TUNABLES=glibc.malloc.hugetlb=1``) repeats run 28 byte for byte.
 Runs 30 and 31, on two other machines of the same kind, put them in
 another, and from the floorplan on every stage differs from run 28 while
-the two rebuilds agree byte for byte. The rebuild's figures move as
-follows, and sign-off's record check then fails on the excepted endpoints
-and the wire length.
+the two rebuilds agree byte for byte. The rebuild's figures of release 1.0
+move as follows, and sign-off's record check then fails on the excepted
+endpoints and the wire length.
 
 .. list-table::
    :header-rows: 1
@@ -503,3 +556,12 @@ and the wire length.
 From flow library 1.1 on the floorplan orders those registers by instance
 name, and a 4-thread build gave the same databases through global routing
 with the default allocator and with malloc on transparent huge pages.
+
+Release 1.1's release run, run 38, repeated run 37 byte for byte on the
+same machine. It built commit 077fc8d with the same tools and kit, and every
+one of its 29 stage outputs, from the technology file to the views, equals
+run 37's (the GDS and SPEF files compared without their dates). Run 37 built
+177e63c, whose flow, RTL and sign-off configuration 077fc8d keeps. Run 37's
+manifest is ``runs/37_manifest.txt``, and run 38's is its own
+``build/trg/run_manifest.txt``, which differs from it only in the build
+folder, the commit and the dated hashes of the GDS and SPEF files.
