@@ -98,9 +98,14 @@ remove_fill_cells
 global_route -start_incremental
 
 # Hang each late gate on the net that drives its own driver. Where that net
-# is at the fanout limit, take the output net of the nearest buffer on the
-# same parent net, which is as many stages from the root.
+# is at the fanout limit or has taken a gate already, take the output net of
+# the nearest buffer on the same parent net, which is as many stages from
+# the root. Each net takes one gate at most, because a gate brings a wire of
+# up to a branch's span with it: the three gates that the first trial hung
+# on clock_tap_1101 added 75 fF there and made its 234 pins 0.088 ns later
+# on average (slow).
 set raised {}
+set given {}
 set touched {}
 foreach item $late {
   lassign $item gate gate_mean count
@@ -128,19 +133,20 @@ foreach item $late {
   set target ""
   foreach candidate [lsort -real -index 1 $candidates] {
     set net [lindex $candidate 0]
-    if {[net_loads $net] < $block(clock_eco_fanout)} {
+    if {[net_loads $net] < $block(clock_eco_fanout) && ![dict exists $given [$net getName]]} {
       set target $net
       break
     }
   }
   if {$target eq ""} {
-    puts "clock_eco: [$gate getName] left on [$branch getName], every net a level higher has $block(clock_eco_fanout) loads"
+    puts "clock_eco: [$gate getName] left on [$branch getName], every net a level higher has $block(clock_eco_fanout) loads or a moved gate"
     continue
   }
   $clock_pin disconnect
   $clock_pin connect $target
   dict set touched [$branch_net getName] 1
   dict set touched [$target getName] 1
+  dict set given [$target getName] 1
   lappend raised [$gate getName]
   puts [format "clock_eco: %s (%d pins, %+.3f ns) moved from %s to %s (%d loads)" [$gate getName] $count \
     [expr {$gate_mean - $mean}] [$branch_net getName] [$target getName] [net_loads $target]]
