@@ -1,10 +1,10 @@
 # trg clock skew ECO
 
 # Hang a gate one level higher where its registers arrive over 0.15 ns after
-# the mean of core_clk at the slow corner. The move takes one stage of about
-# 0.18 ns off its registers (a branch buffer, or a tap for a gate above the
-# taps), so a moved gate lands between 0.03 ns before and 0.07 ns after the
-# mean and never becomes the earliest group.
+# the mean of core_clk at the slow corner. The move takes a branch buffer or
+# a tap off its registers, about 0.18 ns on the old wires and 0.10 to
+# 0.17 ns once the higher net is rerouted (run 39), so a moved gate stays
+# later than the mean and never becomes the earliest group.
 set block(clock_eco_clock) core_clk
 set block(clock_eco_late) 0.15
 
