@@ -439,6 +439,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 47,202 (placement)
      - 796,012 (placement); 845,492 (sign-off)
      - 47.3% (placement), 49.0% (final)
+   * - 39
+     - 070d90a
+     - 6
+     - trial on a copy of run 37's final database (4 threads): ``flow/lib/clock_eco.tcl`` hangs the four latest clock gates one level higher and reroutes 8 clock nets; final core_clk skew 0.396 to 0.346 ns (slow, flow extraction and sign-off's SPEF), not a stage of release 1.1's flow
+     - +0.316 (final, extracted); sign-off slack check: +0.316
+     - 0.0
+     - +0.065 (fast)
+     - 0 (incremental global routing)
+     - 0 (router), 0 antenna violations
+     - as run 37
+     - as run 37
+     - as run 37
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -451,7 +463,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).
