@@ -36,6 +36,11 @@ Block files
    * - ``eco.tcl``
      - both ECO rounds
      - the ECO settings, and any change asked for on the frozen design
+   * - ``clock_eco.tcl``
+     - ``flow/lib/clock_eco.tcl``, run by hand on a routed database
+     - the window and limits of the post-route clock ECO, which hangs late
+       clock gates one level higher. It has no Makefile rule and is not a
+       stage of the flow yet (trial run 39)
 
 The floorplan file can use the synthesis figures in ``synth(...)``
 (``area_without_buffers_um2``, ``flops``, ``macro_area_um2`` and others,
