@@ -421,5 +421,5 @@ too.
      - runs 30 and 31 equal each other at every stage; run 28 reproduced
        with malloc on transparent huge pages; the fixed floorplan is equal
        under three allocator settings; runs 37 and 38 equal at every
-       stage on one machine. A rebuild of release 1.1 on another host was
-       not run
+       stage on one machine; run 40, release 1.1's release run on the
+       machine that replaced that one, equal to run 38 at every stage

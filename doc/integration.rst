@@ -6,11 +6,14 @@ timing model, netlist, SPEF and constraints. These notes give what the chip
 must provide around it and how you use its views. Port and register
 behaviour is in Interface, and the budgets behind the figures below are
 derived in Specification. Every figure names its run. The figures describe
-release 1.1 and come from its release run, run 38, which is ``make signoff``
-from a clean clone of commit 077fc8d at the flow's 8 threads. It ended in
-``SIGNOFF PASS`` with every check judging, the lock and record checks
-included. Only the comparison of release 1.0's rebuilds, at the end, keeps
-the runs of release 1.0.
+release 1.1 and come from run 38, which is ``make signoff`` from a clean
+clone of commit 077fc8d at the flow's 8 threads. It ended in ``SIGNOFF
+PASS`` with every check judging, the lock and record checks included.
+Release 1.1's release run, run 40, built commit 230f9b6, which keeps that
+flow, on the machine that replaced run 38's, and every one of its stage
+outputs equals run 38's, so each figure below is run 40's as well. Only the
+comparison of release 1.0's rebuilds, at the end, keeps the runs of release
+1.0.
 
 Clocks
 ------
@@ -557,11 +560,18 @@ From flow library 1.1 on the floorplan orders those registers by instance
 name, and a 4-thread build gave the same databases through global routing
 with the default allocator and with malloc on transparent huge pages.
 
-Release 1.1's release run, run 38, repeated run 37 byte for byte on the
+Run 38, release 1.1's first release run, repeated run 37 byte for byte on the
 same machine. It built commit 077fc8d with the same tools and kit, and every
 one of its 29 stage outputs, from the technology file to the views, equals
 run 37's (the GDS and SPEF files compared without their dates). Run 37 built
 177e63c, whose flow, RTL and sign-off configuration 077fc8d keeps. Run 37's
-manifest is ``runs/37_manifest.txt``, and run 38's is its own
-``build/trg/run_manifest.txt``, which differs from it only in the build
+manifest is ``runs/37_manifest.txt``, and run 38's is
+``runs/38_manifest.txt``, which differs from it only in the build
 folder, the commit and the dated hashes of the GDS and SPEF files.
+
+Run 40, release 1.1's release run, repeated run 38 on another machine of
+the same kind, the one that replaced run 38's. It built commit 230f9b6,
+whose flow, RTL and sign-off configuration are 077fc8d's, and every stage
+output again equals run 38's, the GDS and SPEF without their dates
+(``runs/40_manifest.txt``). Release 1.0's flow did not repeat across
+machines, and release 1.1's does.

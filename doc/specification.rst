@@ -473,7 +473,8 @@ about two points from run 28's 51.2%, inside 48% to 52%.
 Release 1.1 as built
 ^^^^^^^^^^^^^^^^^^^^
 
-Run 38, the release run of release 1.1, measured the tree against these
+Run 38, the first release run of release 1.1, whose figures run 40, the
+release run, repeats exactly, measured the tree against these
 limits with ``make clock_skew`` (estimates at the tree and at global
 routing, sign-off's SPEF on the final database) and sign-off's power check.
 

@@ -451,6 +451,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - as run 37
      - as run 37
      - as run 37
+   * - 40
+     - 070d90a
+     - 6
+     - release 1.1's release run: ``make signoff`` from a clean clone of 230f9b6 on the machine that replaced the one of runs 31 to 39; SIGNOFF PASS with the lock and record checks judging; every stage output equal to run 38's (GDS and SPEF without their dates); the kit's extra DRC rules on its own GDS: not ended at this commit
+     - as run 37
+     - 0.0 at every stage
+     - as run 37
+     - as run 37
+     - as run 37
+     - 47,202 (placement)
+     - 796,012 (placement); 845,492 (sign-off)
+     - 47.3% (placement), 49.0% (final)
 
 Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``03_comparators_6.rst``, ``04_clock_tree.rst``, ``05_global_route.rst``,
@@ -463,7 +475,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).

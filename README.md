@@ -13,90 +13,110 @@ an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The picture is run 28's final database: the SRAM rows along the north
-edge, the receive pins on the south edge, and the capture strips at the
-west and east edges.
+The picture is the final database of release 1.1, drawn from run 38's,
+which run 40, the release run, repeats byte for byte: the SRAM rows along
+the north edge, the receive pins on the south edge, and the capture strips
+at the west and east edges.
 
 ## Status
 
-The block is **not signed off**, because one of the project's own checks
-fails.
+The block is **not signed off**, because two of the project's own targets
+are open.
 
-- Release 1.0 (commit 765dbf8) ended in `SIGNOFF PASS` in its release run,
-  run 29, on the machine that made it, with every check judging, the lock
-  and record checks included.
-- The RC correlation check fails: 24.2% of the nets over 100 um have a
+- Release 1.1 ended in `SIGNOFF PASS` in its release run, run 40, with
+  every check judging, the lock and record checks included. Run 40 is
+  `make signoff` from a clean clone of commit 230f9b6 at the flow's 8
+  threads, judged against the record that `make record` wrote from run 37.
+  Every stage output of run 40 equals runs 37's and 38's byte for byte (the
+  GDS and SPEF compared without their dates). Run 38, the same flow from
+  commit 077fc8d, had ended in `SIGNOFF PASS` on the machine before, which
+  was shut down while the kit's extra DRC rules ran on run 38's GDS; run 40
+  ran on the machine that replaced it.
+- Release 1.1 replaces the clock tree builder's `core_clk` tree with a
+  planned tree. The mean insertion delay fell from 3.011 to 1.559 ns,
+  setup after the tree rose from +0.362 to +0.602 ns, sign-off setup from
+  +0.076 to +0.316 ns, and power fell from 41.59 to 32.02 mW.
+- The `core_clk` skew on the final database is 0.396 ns at the slow corner,
+  against a target of 0.35 ns. Nine of the 6,250 clock pins lie outside
+  the best 0.35 ns window, and the skew grows by about 0.1 ns from global
+  routing to the final database. After three attempts it is listed in
+  `signoff/pending` with its cause, and `make clock_skew` fails on it. The
+  third, a post-route ECO that hangs the latest clock gates one level
+  higher (`flow/lib/clock_eco.tcl`, run 39), reached 0.346 ns on a copy of
+  run 37's final database, but it is a trial: it has no Makefile rule and
+  is not a stage of release 1.1's flow.
+- The RC correlation check fails: 26.3% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
-  90% (run 28). After three attempts it stays listed in `signoff/pending`
-  with its cause.
-- Release 1.0 does not repeat on another host. A clean rebuild of 765dbf8 on
-  another machine of the same kind (run 30), and one on the project's
-  current machine (run 31), agree with each other byte for byte but depart
-  from run 28 at the floorplan, because that stage ordered registers by
-  their memory addresses. Their sign-off setup is +0.234 ns, power
-  41.23 mW and wire length 5.1892e6 um, and `SIGNOFF FAIL` follows from the
-  record check alone (13,282 excepted endpoints against 13,264 recorded,
-  and the wire length against 5.0786e6 um). The integration notes give
-  every figure that moves.
-- The main branch is on its way to release 1.1 and is not released. It
-  carries flow library 1.1 (the floorplan no longer depends on the host,
-  the cells' Liberty is the one sign-off reads, and `core_clk` has a
-  planned tree) and an ECO margin of 0.30 ns. Its one full run, run 34,
-  ended in `SIGNOFF FAIL`, because the tree's nets were named as their
-  buffers, which the netlist checks refuse. That naming is fixed, and the
-  fix was checked at the clock stage only. No `make signoff` of the main
-  branch has passed, and no figure below describes it. Run 34's stage
-  figures are in `runs/34_confirm.rst`.
+  90% (run 40, as in run 38; 24.2% in release 1.0). It stays listed in
+  `signoff/pending`.
+- Release 1.0 does not repeat on another host, as its rebuild showed (runs
+  30 and 31), because its floorplan ordered registers by their memory
+  addresses. Release 1.1 orders them by name, and it repeats: run 40, on
+  the replacement machine, equals run 38 at every stage output. The
+  integration notes give the figures.
 
-Every figure below comes from run 28, `make signoff` on a clean clone of
-commit e97a461, whose flow, RTL and sign-off configuration run 29 repeated
-with the same figures. The report lines are quoted in the run records.
+Every figure below comes from run 40 unless it names another run; run 38
+gave the same figures. The report lines are quoted in the run records.
 
 ## Targets
 
-| Target | Required | Measured | Run | Status |
+| Target | Required | Release 1.1 (run 40) | Release 1.0 (run 28) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.076 ns | run 28 | met |
-| Setup WNS after placement | at least +0.60 ns | +0.640 ns | run 28 | met |
-| Setup WNS after the clock tree | at least +0.35 ns | +0.362 ns | run 28 | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.387 ns | run 28 | met |
-| Hold, `func` and `shift` | no violation | +0.058 ns (fast) | run 28 | met |
-| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.089 ns over 825 endpoints (fast) | run 28 | met |
-| Clock slew | 150 ps (typical) | 113.4 ps | run 28 | met |
-| Slew, capacitance, fanout | Liberty's limits | 0 pins over | run 28 | met |
-| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,408 | run 28 | met |
-| SRAM macros | 8 | 8 | run 28 | met |
-| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 51.2% | run 28 | met |
-| Die area, frozen outline | 3,055,000 to 3,057,000 um2 | 3,056,052 um2 | run 28 | met |
-| Receive throughput | 8 symbols per cycle | 8.0, from decoded good frames | run 28 | met |
-| Full-slot reply | 262 cycles | 262 | run 28 | met |
-| Turnaround | at most 14 cycles, equal on every lane | 10, spread 0 | run 28 | met |
-| Static IR drop, block's share | 1% per rail, slow corner | 0.16% (VDD), 0.26% (VSS) | run 28 | met |
-| Current density | the kit's DC limits, slow corner | 31.5% of the limit at worst (Metal1) | run 28 | met |
-| RC correlation | 90% of nets over 100 um within 10% | 24.2% | run 28 | not met |
-| DRC, main rules | no marker | 0 | run 28 | met |
-| DRC, extra rules (862, run apart) | no marker | 0 | run 28's GDS, whose DEF run 29 repeated | met |
-| LVS | clean | clean | run 28 | met |
-| Antennas | no violation | 0 nets | run 28 | met |
-| Line coverage | at least 90% | 98.9% | run 28 | met |
-| Mutants caught | at least 85% | 100% | run 28 | met |
-| Scan shift through every chain | every bit through | 10 of 10 chains | run 28 | met |
-| No unknown control output after reset | four-state simulation | 0 unknown | run 28 | met |
+| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.316 ns | +0.076 ns | met |
+| Setup at sign-off, release 1.1 target | at least +0.26 ns | +0.316 ns | +0.076 ns | met |
+| Flow's final setup against sign-off's | within 0.03 ns | 0.000 ns (+0.316 and +0.316) | 0.144 ns (-0.068 and +0.076) | met |
+| Setup WNS after placement | at least +0.60 ns | +0.619 ns | +0.640 ns | met |
+| Setup WNS after the clock tree | at least +0.35 ns, release 1.1 target +0.50 ns | +0.602 ns | +0.362 ns | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.503 ns | +0.387 ns | met |
+| Hold, `func` and `shift` | no violation | +0.074 ns (fast) | +0.058 ns (fast) | met |
+| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.189 ns over 825 endpoints (fast) | +0.089 ns over 825 endpoints (fast) | met |
+| `core_clk` skew, final database | at most 0.35 ns (slow) | 0.396 ns (slow), 0.254 ns (typical), 0.163 ns (fast) | 0.740 ns (slow) | not met |
+| `core_clk` mean insertion delay, final database | at most 2.2 ns (slow) | 1.559 ns | 3.011 ns | met |
+| Power, sustained workload | at most 37.10 mW, 10% below release 1.0's rebuild (run 31, 41.23 mW) | 32.02 mW | 41.59 mW | met |
+| Clock slew | 150 ps (typical) | 65.7 ps | 113.4 ps | met |
+| Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | met |
+| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,409 | 37,408 | met |
+| SRAM macros | 8 | 8 | 8 | met |
+| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 49.0% | 51.2% | met |
+| Die area, frozen outline | 3,055,000 to 3,057,000 um2 | 3,056,052 um2 | 3,056,052 um2 | met |
+| Receive throughput | 8 symbols per cycle | 8.0, from decoded good frames | 8.0 | met |
+| Full-slot reply | 262 cycles | 262 | 262 | met |
+| Turnaround | at most 14 cycles, equal on every lane | 10, spread 0 | 10, spread 0 | met |
+| Static IR drop, block's share | 1% per rail, slow corner | 0.20% (VDD), 0.25% (VSS) | 0.16% (VDD), 0.26% (VSS) | met |
+| Current density | the kit's DC limits, slow corner | 31.1% of the limit at worst (Metal1) | 31.5% (Metal1) | met |
+| RC correlation | 90% of nets over 100 um within 10% | 26.3% | 24.2% | not met |
+| DRC, main rules | no marker | 0 | 0 | met |
+| DRC, extra rules (run apart) | no marker | not yet ended on run 40's GDS; 0 on run 37's, whose GDS run 40's equals | 0 (run 28's GDS) | open |
+| LVS | clean | clean | clean | met |
+| Antennas | no violation | 0 nets | 0 nets | met |
+| Line coverage | at least 90% | 98.9% | 98.9% | met |
+| Mutants caught | at least 85% | 100% | 100% | met |
+| Scan shift through every chain | every bit through | 10 of 10 chains | 10 of 10 chains | met |
+| No unknown control output after reset | four-state simulation | 0 unknown | 0 unknown | met |
+
+The release 1.1 targets (the tree's margin, sign-off setup, the flow's
+agreement with sign-off, skew, mean insertion delay and power) are the
+project's own, judged by `make stage_wns`, `make clock_skew` and
+`make power_breakdown` with the values at the head of their Makefile rules.
+Power breaks down as 22.10 mW in the clock network (31.23 mW in run 31),
+4.36 mW in registers, 5.42 mW in combinational logic, 0.04 mW in the SRAMs
+and 0.06 mW of leakage.
 
 ## Closed and open
 
-Closed in runs 28 and 29: timing in both modes at three corners, every
-stage margin, the electrical limits, DRC and LVS, antennas, the drop and
-current density at the slow corner, the floorplan rules, scan, the bench
-figures, the hand-off views and their check, and the closure items of the
-design review: the AXI ready outputs are low in every cycle that starts with
-the core in reset, the throughput figure is measured from decoded frames,
-the ECO reroute has an overflow bound, 500 pF of decap is placed, the clock
-gates follow the kit's list, the clock split no longer buffers data nets,
-skew is reported for each clock, `make signoff` writes nothing into the
-checkout and lets the record check judge.
+Closed in release 1.1: the planned `core_clk` tree with its gate grouping,
+SRAM branch and `axi_clk` chain, the margin after the tree, sign-off setup,
+power, the flow's agreement with sign-off (the flow now reads the cell
+Liberty that sign-off reads), the floorplan's independence from the host,
+and every target that release 1.0 met.
 
-Open: the RC correlation target.
+Open: the `core_clk` skew target and the RC correlation target, both in
+`signoff/pending` with their best figures and causes. Two of the
+specification's own clock limits are also missed on the final database:
+`axi_clk`'s mean insertion delay is 0.092 ns after `core_clk`'s at the slow
+corner (0.07 ns accepted), and the clock network draws 22.1 mW (20 mW
+planned). Sign-off times the first with the pins' window, and the second
+comes within the power target.
 
 ## Releases
 
@@ -109,9 +129,16 @@ Every release is a row of `releases.csv`, with the full commit hashes:
 Release 1.0 is commit 765dbf8, which follows run 29's record with the
 design review's closing rows. Its flow library, RTL and sign-off
 configuration are those of commit 2347995, which run 29 ran. Rebuilds of
-it on other hosts (runs 30 and 31) depart at the floorplan, as the status
-above says, and commit 3bf92e0 removed the cause, so the flow library after
-release 1.0 is version 1.1.
+it on other hosts (runs 30 and 31) depart at the floorplan, and commit
+3bf92e0 removed the cause, so the flow library after release 1.0 is
+version 1.1.
+
+Release 1.1's commit follows run 40 with its records and these documents.
+Its flow library, RTL and sign-off configuration, the record included,
+are those of commit 230f9b6, which run 40 ran, and of commit 077fc8d,
+which run 38 ran: between the two, only the target checks of `stage_wns`,
+`clock_skew` and `power_breakdown`, the run records and the clock ECO
+trial, which is not a stage of the flow, were added.
 
 A clone carries branch `main` and no tags. `make tags` creates them from
 the table: an annotated `v<release>` on the release commit and
@@ -123,8 +150,8 @@ The flow library's version is in `flow/lib/VERSION`, and every stage log
 prints it (`flow: library 1.1`). `make signoff` leaves
 `build/trg/run_manifest.txt` with the commit, the tool versions, the kit,
 the host and the hash of every stage output, and each run record carries
-it. Runs 28 and 29 came before the manifest, and run 31's is kept as
-`runs/31_manifest.txt`.
+it. Runs 28 and 29 came before the manifest, and the manifests of runs 31,
+34, 35, 37, 38 and 40 are kept in `runs/`.
 
 ## Layout of the repository
 
@@ -168,7 +195,8 @@ the flow through global placement with its checks, and
 `views`), and each stage is redone only when the content of its inputs
 changes. `make signoff` rebuilds everything from a clean build, runs
 `signoff run signoff/trg.toml` and then the project's own checks. It took
-85 minutes on 8 threads (run 26). It writes `build/trg/run_manifest.txt`
+about 100 minutes on 8 threads (run 38; run 40 took 130 with the extra
+DRC rules running beside it). It writes `build/trg/run_manifest.txt`
 after the views, which `make manifest` also writes on its own, and
 `make manifest PARTIAL=1` lists what a partial build lacks. `make tags`
 creates the release tags of `releases.csv`. `tests/run_bench.sh [RUN]` runs
