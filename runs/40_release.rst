@@ -85,8 +85,25 @@ The kit's extra DRC rules
 
 The kit's extra rules (all 862, ``extra_rules = true`` in a scratch copy
 of the configuration, ``signoff run --only drc`` in its own ``--out``)
-started on run 40's own GDS at 20:46, as soon as it was written. At this
-commit they have not ended, and no verdict is recorded.
+ran on run 40's own GDS from 20:46, as soon as it was written, to 23:27,
+beside the rest of the run, each deck on one thread. The first two lines
+are the log's, and the last four are read from the check's ``report.json``:
+
+.. code-block:: text
+
+   c171bcf883a1805dad37d5ad5ddd50cd7dcf670e4be08522fd66d510829cf431  /var/cache/trg-run40/trg/6_final.gds
+   PASS  drc          3 of 3 items passed, 9661 s
+   deck: ran 862 KLayout rules; markers in /var/cache/trg-drcx40-out/drc
+   figures: drc_violations 0
+   note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
+   note: density was not checked
+
+The hash is run 40's dated GDS hash in ``40_manifest.txt``. The check took
+9,661 s against 7,075 s on run 37's GDS; the deck ``extra4`` (latch-up
+rules) alone ran from 20:50 to 23:27. The two notes are those of run 40's
+own sign-off run, whose ``drc`` ran the main 590 rules: sign-off checks
+the SRAMs, the kit's, only at their boundary, and checks no density on the
+block.
 
 Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), KLayout 0.30.8,
 signoff 1.6d, flow library 1.1; the kit and host are in

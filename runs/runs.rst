@@ -454,7 +454,7 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
    * - 40
      - 070d90a
      - 6
-     - release 1.1's release run: ``make signoff`` from a clean clone of 230f9b6 on the machine that replaced the one of runs 31 to 39; SIGNOFF PASS with the lock and record checks judging; every stage output equal to run 38's (GDS and SPEF without their dates); the kit's extra DRC rules on its own GDS: not ended at this commit
+     - release 1.1's release run: ``make signoff`` from a clean clone of 230f9b6 on the machine that replaced the one of runs 31 to 39; SIGNOFF PASS with the lock and record checks judging; every stage output equal to run 38's (GDS and SPEF without their dates); the kit's extra DRC rules (862) on its own GDS: 0 markers, 9,661 s
      - as run 37
      - 0.0 at every stage
      - as run 37

@@ -86,7 +86,7 @@ gave the same figures. The report lines are quoted in the run records.
 | Current density | the kit's DC limits, slow corner | 31.1% of the limit at worst (Metal1) | 31.5% (Metal1) | met |
 | RC correlation | 90% of nets over 100 um within 10% | 26.3% | 24.2% | not met |
 | DRC, main rules | no marker | 0 | 0 | met |
-| DRC, extra rules (run apart) | no marker | not yet ended on run 40's GDS; 0 on run 37's, whose GDS run 40's equals | 0 (run 28's GDS) | open |
+| DRC, extra rules (run apart) | no marker | 0 markers, 862 rules, on run 40's own GDS | 0 (run 28's GDS) | met |
 | LVS | clean | clean | clean | met |
 | Antennas | no violation | 0 nets | 0 nets | met |
 | Line coverage | at least 90% | 98.9% | 98.9% | met |
