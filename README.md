@@ -125,6 +125,7 @@ Every release is a row of `releases.csv`, with the full commit hashes:
 | Release | Commit | Flow library | Flow commit | Release run | Verdict | Open |
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 765dbf8 | 1.0 | 2347995 | 29 | SIGNOFF PASS on its own machine; not signed off | rc_correlation: 24.2% of nets within 10% against 90% (run 28); a rebuild on another machine of the same kind failed the record check |
+| 1.1 | bf549ce | 1.1 | 230f9b6 | 40 | SIGNOFF PASS; not signed off | core_clk_skew: 0.396 ns of skew against 0.35 ns (run 40); rc_correlation: 26.3% of nets within 10% against 90% (run 40) |
 
 Release 1.0 is commit 765dbf8, which follows run 29's record with the
 design review's closing rows. Its flow library, RTL and sign-off
