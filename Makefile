@@ -72,7 +72,7 @@ synth: $(BUILD)/1_synth.v
 
 # floorplan, macros, pins, scan flops and power grid
 $(BUILD)/2_floorplan.hash: FORCE $(BUILD)/1_synth.v
-	$(call input_hash,,$(BUILD)/1_synth.v $(BUILD)/1_synth_cells.tcl flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/scan.tcl flow/$(DESIGN)/floorplan.tcl $(CONSTRAINTS) $(COMMON))
+	$(call input_hash,,$(BUILD)/1_synth.v $(BUILD)/1_synth_cells.tcl flow/lib/floorplan.tcl flow/lib/layout.tcl flow/lib/scan.tcl flow/lib/spares.tcl flow/$(DESIGN)/floorplan.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.hash
 	$(OPENROAD_RUN) -log $(BUILD)/2_floorplan.log flow/lib/floorplan.tcl > /dev/null 2> $(BUILD)/2_floorplan.err || { tail -20 $(BUILD)/2_floorplan.log; cat $(BUILD)/2_floorplan.err; exit 1; }
 	@grep -E '^(floorplan|scan|flow):' $(BUILD)/2_floorplan.log

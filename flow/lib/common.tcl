@@ -6,6 +6,11 @@ source $::env(FLOW_LIB)/defaults.tcl
 source $::env(SETUP_FILE)
 
 set build $::env(BUILD_DIR)
+
+# Let a trial run set its own thread count
+if {[info exists ::env(FLOW_THREADS)]} {
+  set block(threads) $::env(FLOW_THREADS)
+}
 set_thread_count $block(threads)
 
 # print the flow library's version

@@ -24,4 +24,10 @@ foreach tie [list $tech(tie_high) $tech(tie_low)] {
   repair_tie_fanout -separation 5 [join $tie /]
 }
 
+# spare cells
+if {[info exists block(spare_boxes)]} {
+  source $::env(FLOW_LIB)/spares.tcl
+  place_spares
+}
+
 save_stage 2_floorplan

@@ -54,10 +54,10 @@ foreach gate [$top getInsts] {
 }
 puts "place: $gathered clock gates with their registers gathered"
 
-# release the registers held at their pins
+# Release the registers held at their pins. Spare cells stay fixed.
 set released 0
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     incr released
   }

@@ -185,3 +185,43 @@ add_pdn_stripe -grid sram_grid -layer Metal5 -width 2.0 -spacing 2.0 -pitch 20.0
 add_pdn_connect -grid sram_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid sram_grid -layers {Metal5 TopMetal1}
 pdngen
+
+# Spare clusters for metal-only ECOs. A staggered lattice covers the main
+# region, the channel and each gap between SRAM columns, so that every row
+# lies within 100 um of a cluster. A row of extra clusters runs through the
+# band where the sequencer's conditions, counters and timers and the
+# register file's decode meet (placement trial: their registers lie at
+# 560 to 840 um). The capture strips hold only pass-through registers and
+# are left out.
+set main_y2 [expr {$row_b_y - $halo}]
+set channel_y1 [expr {$row_b_y + $sram_height + $halo}]
+set channel_y2 [expr {$row_a_y - $halo}]
+set block(spare_radius) 100.0
+set block(spare_sample_step) 5.0
+set block(spare_boxes) [list \
+  [list main [list $core_x1 $core_y1 $core_x2 $main_y2] 100.0] \
+  [list sequencer [list [expr {$core_x1 + 300}] [expr {$core_y1 + 630}] [expr {$core_x1 + 1800}] [expr {$core_y1 + 770}]] 100.0] \
+  [list channel [list $core_x1 $channel_y1 $core_x2 $channel_y2] 100.0]]
+for {set index 0} {$index < 3} {incr index} {
+  lappend block(spare_boxes) [list gap_a$index [list $gap_x1($index) $channel_y2 $gap_x2($index) $core_y2] 100.0]
+  lappend block(spare_boxes) [list gap_b$index [list $gap_x1($index) $main_y2 $gap_x2($index) $channel_y1] 100.0]
+}
+set block(spare_excluded) [list \
+  [list $core_x1 $band_bottom [expr {$core_x1 + 50}] $band_top] \
+  [list [expr {$core_x2 - 50}] $band_bottom $core_x2 $band_top]]
+
+# Each cluster holds eight gates, a diode and a scan flop on two rows, with
+# two ties of at most 8 loads each, the kit's fanout limit.
+set block(spare_layout) {
+  {{nand2 sg13g2_nand2_1} {nor2 sg13g2_nor2_1} {tie0 sg13g2_tielo} {inv sg13g2_inv_1}
+   {xnor2 sg13g2_xnor2_1} {buf sg13g2_buf_8} {diode sg13g2_antennanp}}
+  {{aoi21 sg13g2_a21oi_1} {mux2 sg13g2_mux2_1} {tie1 sg13g2_tielo} {delay sg13g2_dlygate4sd3_1}
+   {flop sg13g2_sdfrbpq_1}}
+}
+set block(spare_ties) {
+  tie0 {{nand2 A} {nand2 B} {nor2 A} {nor2 B} {inv A} {xnor2 A} {xnor2 B} {buf A}}
+  tie1 {{aoi21 A1} {aoi21 A2} {aoi21 B1} {mux2 A0} {mux2 A1} {mux2 S} {delay A} {flop D}}
+}
+set block(spare_flop) flop
+set block(spare_flop_nets) {CLK core_clk SCE scan_en}
+set block(spare_reset_pin) RESET_B
