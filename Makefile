@@ -41,7 +41,7 @@ COMMON := $(TECH_FILE) $(SETUP_FILE) flow/lib/VERSION flow/lib/kit.tcl flow/lib/
 CONSTRAINTS := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 OPENROAD_RUN := $(OPENROAD) -no_init -no_splash -exit
 
-.PHONY: all tech synth floorplan global_place place cts global_route route final eco gds views \
+.PHONY: all tech synth floorplan global_place place cts global_route route clock_eco final eco gds views \
   signoff signoff-early flow-ci bench-ci early-ci ci clean FORCE \
   record update_power_sources scan xcheck power_sources stage_wns rc_correlation current_density crossing_hold final_floorplan \
   antenna_strict supply_current power_breakdown clock_skew check_views manifest tags
@@ -131,11 +131,23 @@ endef
 $(BUILD)/5_route_slow.spef: $(BUILD)/5_route.odb flow/lib/extract.tcl
 	$(call extract_corners,5_route)
 
+# The clock ECO hangs the latest clock gates one level higher on the routed
+# database and reroutes their nets.
+$(BUILD)/5_2_clock_eco.hash: FORCE $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
+	$(call input_hash,,$(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef $(BUILD)/5_route_fast.spef flow/lib/clock_eco.tcl flow/lib/clock.tcl flow/$(DESIGN)/clock_eco.tcl $(CONSTRAINTS) $(COMMON))
+$(BUILD)/5_2_clock_eco.odb: $(BUILD)/5_2_clock_eco.hash
+	CLOCK_ECO_INPUT=5_route CLOCK_ECO_OUTPUT=5_2_clock_eco $(OPENROAD_RUN) -log $(BUILD)/5_2_clock_eco.log flow/lib/clock_eco.tcl \
+	  > /dev/null 2> $(BUILD)/5_2_clock_eco.err || { tail -20 $(BUILD)/5_2_clock_eco.log; cat $(BUILD)/5_2_clock_eco.err; exit 1; }
+	@grep -E '^(clock_eco|route|timing|flow):' $(BUILD)/5_2_clock_eco.log
+$(BUILD)/5_2_clock_eco_slow.spef: $(BUILD)/5_2_clock_eco.odb flow/lib/extract.tcl
+	$(call extract_corners,5_2_clock_eco)
+clock_eco: $(BUILD)/5_2_clock_eco_slow.spef
+
 # The ECO stage repairs what the extracted routed database still misses, in
 # two rounds with an extraction between them, and writes the final
 # database, netlist, DEF and picture.
-$(BUILD)/6_eco.hash: FORCE $(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef
-	$(call input_hash,,$(BUILD)/5_route.odb $(BUILD)/5_route_slow.spef flow/lib/eco.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
+$(BUILD)/6_eco.hash: FORCE $(BUILD)/5_2_clock_eco.odb $(BUILD)/5_2_clock_eco_slow.spef
+	$(call input_hash,,$(BUILD)/5_2_clock_eco.odb $(BUILD)/5_2_clock_eco_slow.spef flow/lib/eco.tcl flow/lib/clock_split.tcl flow/$(DESIGN)/eco.tcl $(CONSTRAINTS) $(COMMON))
 $(BUILD)/6_eco.odb: $(BUILD)/6_eco.hash
 	ECO_ROUND=1 $(OPENROAD_RUN) -log $(BUILD)/6_eco.log flow/lib/eco.tcl > /dev/null 2> $(BUILD)/6_eco.err || { tail -20 $(BUILD)/6_eco.log; cat $(BUILD)/6_eco.err; exit 1; }
 	@grep -E '^(eco|route|timing|flow):' $(BUILD)/6_eco.log

@@ -8,8 +8,11 @@ import re
 import sys
 from pathlib import Path
 
-# stage, least setup WNS in ns
-STAGES = [("3_place", 0.60), ("4_cts", 0.35), ("5_1_grt", 0.15), ("signoff", 0.0)]
+# stage, least setup WNS in ns, log; the clock ECO's rerouted and
+# re-extracted database must meet hold as well
+STAGES = [("3_place", 0.60, None), ("4_cts", 0.35, None), ("5_1_grt", 0.15, None),
+          ("5_2_clock_eco_extracted", 0.0, "5_2_clock_eco_extract_slow.log"), ("signoff", 0.0, None)]
+HOLD_STAGES = {"5_2_clock_eco_extracted"}
 TIMING = re.compile(r"^timing: (\S+) setup WNS (-?\d+(?:\.\d+)?) ns TNS (-?\d+(?:\.\d+)?) ns \(slow\), "
                     r"hold WNS (-?\d+(?:\.\d+)?) ns \(fast\)\s*$")
 
@@ -70,11 +73,11 @@ def main():
     # read each stage
     rows = []
     failed = False
-    for stage, least in STAGES:
+    for stage, least, log in STAGES:
         if stage == "signoff":
             figures, source = read_report(Path(args.report))
         else:
-            figures, source = read_log(Path(args.logs) / f"{stage}.log", stage)
+            figures, source = read_log(Path(args.logs) / (log or f"{stage}.log"), stage)
         if figures is None:
             say(f"ERROR {source}")
             rows.append([stage, "", "", "", f"{least:.2f}", "missing" if source.startswith("missing") else "unread"])
@@ -82,8 +85,11 @@ def main():
             continue
         setup, total, hold = figures
         result = "pass" if setup >= least else "fail"
+        if stage in HOLD_STAGES and (hold is None or hold < 0):
+            result = "fail"
         failed |= result != "pass"
-        say(f"{stage}: setup WNS {setup:.3f} ns, at least {least:.2f} ns, {result} ({source})")
+        hold_text = f", hold WNS {hold:.3f} ns, at least 0" if stage in HOLD_STAGES and hold is not None else ""
+        say(f"{stage}: setup WNS {setup:.3f} ns, at least {least:.2f} ns{hold_text}, {result} ({source})")
         rows.append([stage, number(setup, 3), number(total, 1), number(hold, 3), f"{least:.2f}", result])
 
     # targets above the bars

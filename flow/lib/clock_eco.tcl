@@ -5,7 +5,7 @@ source $::env(FLOW_LIB)/clock.tcl
 set input $::env(CLOCK_ECO_INPUT)
 set output $::env(CLOCK_ECO_OUTPUT)
 set ::clock_tree_built 1
-load_stage $build/$input.odb 1 $::env(CLOCK_ECO_SPEF)
+load_stage $build/$input.odb 1 $build/$input
 set top [ord::get_db_block]
 source flow/$block(top)/clock_eco.tcl
 report_stage_timing ${output}_start
@@ -152,9 +152,6 @@ foreach item $late {
     [expr {$gate_mean - $mean}] [$branch_net getName] [$target getName] [net_loads $target]]
 }
 puts "clock_eco: [llength $raised] clock gates hung one level higher"
-if {[llength $raised] == 0} {
-  error "clock_eco: no gate to move"
-}
 
 # Check the fanout limit on every clock net.
 foreach net [$top getNets] {
@@ -209,12 +206,27 @@ foreach name [dict keys $touched] {
 }
 puts "clock_eco: [dict size $touched] nets to route again: [lsort [dict keys $touched]]"
 global_route -end_incremental -verbose
-detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
-puts "route: [drt::detailed_route_num_drvs] router violations after the clock ECO"
-set antennas [check_antennas -report_file $build/${output}_antennas.rpt]
-puts "clock_eco: $antennas antenna violations"
-if {[drt::detailed_route_num_drvs] > 0 || $antennas > 0} {
-  error "clock_eco: the reroute left [drt::detailed_route_num_drvs] router violations and $antennas antenna violations"
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
+  set violations [drt::detailed_route_num_drvs]
+  puts "route: $violations router violations after the clock ECO"
+
+  # Give a net that the reroute left over an antenna rule a diode and
+  # route once more.
+  set antennas [check_antennas -report_file $build/${output}_antennas.rpt]
+  if {$antennas > 0} {
+    puts "clock_eco: $antennas antenna violations after the reroute"
+    repair_antennas [lindex [split $tech(diode) /] 0] -iterations 1 -ratio_margin 10 -diode_only -allow_congestion
+    global_connect
+    detailed_route -output_drc $build/${output}_drc.rpt -verbose 1 -droute_end_iter $block(eco_route_iterations)
+    set violations [drt::detailed_route_num_drvs]
+    puts "route: $violations router violations after the antenna repair"
+    set antennas [check_antennas -report_file $build/${output}_antennas.rpt]
+  }
+  puts "clock_eco: $antennas antenna violations"
+  if {$violations > 0 || $antennas > 0} {
+    error "clock_eco: the reroute left $violations router violations and $antennas antenna violations"
+  }
 }
 
 filler_placement $tech(fill_cells)

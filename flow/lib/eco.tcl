@@ -13,7 +13,7 @@ source $::env(FLOW_LIB)/clock_split.tcl
 # -0.020 ns, and the reroute of its 304 nets spent over 26 minutes on one
 # worker in its fifth iteration.
 set eco_round $::env(ECO_ROUND)
-set input [dict get {1 5_route 2 6_eco} $eco_round]
+set input [dict get {1 5_2_clock_eco 2 6_eco} $eco_round]
 set output [dict get {1 6_eco 2 6_final} $eco_round]
 
 set ::clock_tree_built 1
