@@ -332,20 +332,44 @@ proc place_spares {} {
   dict set nets $block(spare_reset_pin) [$top findNet $reset_net]
   set index 0
   set untouched {}
-  foreach site $sites {
-    set cells [spare_cluster $index {*}$site $block(spare_layout) $occupied $excluded]
-    spare_tie $index $cells $block(spare_ties)
-    spare_flop $index [dict get $cells $block(spare_flop)] $nets
-
-    dict for {suffix inst} $cells {
-      set box [$inst getBBox]
-      lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      if {$suffix ne $block(spare_flop)} {
-        lappend untouched $inst
-      }
+  set centres {}
+  set pending $sites
+  for {set round 1} {[llength $pending] > 0} {incr round} {
+    if {$round > 5} {
+      error "spares: clusters still missing after [expr {$round - 1}] rounds"
     }
-    incr index
+    foreach site $pending {
+      set cells [spare_cluster $index {*}$site $block(spare_layout) $occupied $excluded]
+      spare_tie $index $cells $block(spare_ties)
+      spare_flop $index [dict get $cells $block(spare_flop)] $nets
+
+      set boxes {}
+      dict for {suffix inst} $cells {
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$suffix ne $block(spare_flop)} {
+          lappend untouched $inst
+        }
+      }
+      lappend occupied {*}$boxes
+      set x1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]]
+      set y1 [tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]]
+      set x2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]]
+      set y2 [tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]]
+      set centre [list [microns [expr {($x1 + $x2) / 2}]] [microns [expr {($y1 + $y2) / 2}]]]
+      lappend centres $centre
+      set shift [expr {hypot([lindex $centre 0] - [lindex $site 0], [lindex $centre 1] - [lindex $site 1])}]
+      if {$shift > 10.0} {
+        puts [format "spares: cluster %d placed %.1f um from its site at %.1f %.1f" $index $shift {*}$site]
+      }
+      incr index
+    }
+
+    # Add clusters where those placed off their sites left a gap.
+    set uncovered [spare_uncovered $samples $centres $radius]
+    set pending [lrange [spare_fill_gaps $uncovered {} $radius] 0 end]
   }
+  puts [format "spares: farthest sample %.1f um from a placed cluster" [spare_worst_distance $samples $centres]]
 
   # Keep repair off the gates and ties once their supplies are connected,
   # since global_connect skips a dont_touch cell. The flops stay free,
