@@ -12,6 +12,8 @@ checks and the documents. Rows K1 to K5 and L1 and L2 come from two
 reviews of the release 1.1 clock plan before its first trial, by working
 cases through it. Rows F1 to F6 are faults of release 1.0 found after its
 release, in its clock tree, its timing and its rebuild on other machines.
+Rows P1 to P9 come from one review of release 1.2's spare plan and clock
+ECO stage before their first full run, by working cases through them.
 
 Bench runs are named as in ``+test=NAME``. Every bench run named below
 passes on the RTL, the synthesized netlist and the final netlist in
@@ -423,3 +425,77 @@ too.
        under three allocator settings; runs 37 and 38 equal at every
        stage on one machine; run 40, release 1.1's release run on the
        machine that replaced that one, equal to run 38 at every stage
+   * - P1
+     - A spare flop with a tied clock is an unclocked register, which the
+       flow's and sign-off's timing checks refuse, and an ECO could not
+       clock it without editing the tree
+     - serious
+     - Spare flops are live: clocked from a leaf of the planned
+       ``core_clk`` tree, reset by the core reset, enabled by ``scan_en``
+       and stitched into a ``core_clk`` chain, with only ``D`` tied
+     - ``make spare_cells`` and the scan shift simulation, run 42
+   * - P2
+     - The reset and ``scan_en`` trees are built with 8 loads per buffer,
+       the kit's fanout limit, so an ECO that adds a flop finds no free
+       pin on them
+     - serious
+     - The spare flops are on both trees from the floorplan on, so the tree
+       builders count them
+     - ``make spare_cells``, run 42
+   * - P3
+     - A fix that keeps the base layers needs a hold delay cell or an
+       antenna diode, as the closure ECOs of release 1.0 did, and cannot
+       add either
+     - serious
+     - Every cluster holds one ``sg13g2_dlygate4sd3_1`` and one
+       ``sg13g2_antennanp``
+     - ``make spare_cells`` (mix), run 42
+   * - P4
+     - The clock ECO judged before routing: run 39's gate moves read
+       0.312 ns unrouted against 0.346 ns routed, and its hold was checked
+       only on the old wires
+     - moderate
+     - The clock ECO is a stage after detailed routing. ``make stage_wns``
+       holds its rerouted and re-extracted database to setup and hold of
+       at least 0, and the ECO rounds repair on fresh extractions after it
+     - ``make stage_wns``, run 42
+   * - P5
+     - A later metal-only ECO starts from a rebuild that differs from the
+       released masks, and the ``frozen`` check, which compares the ECO
+       with that rebuild, passes masks that were never checked
+     - serious
+     - The release run must equal the recorded run at every stage output,
+       and the integration notes tell an ECO to compare its rebuild with
+       the release run's manifest first
+     - release run manifest against run 42's
+   * - P6
+     - Spares added after global placement take whatever space is left,
+       which is least where the logic, and so the likely ECO sites, are
+       densest
+     - moderate
+     - Clusters are fixed at the floorplan on a staggered lattice of
+       radius 100 um, with a row of extra clusters over the sequencer and
+       register file
+     - ``make spare_cells`` (spread), run 42
+   * - P7
+     - The floorplan gives every tie load its own tie cell, and spares
+       tied before that step would get scattered ties outside their
+       clusters
+     - minor
+     - Spares are laid down after the tie repair, with two ties of their
+       own in each cluster, marked don't-touch
+     - ``make spare_cells`` (ties), run 42
+   * - P8
+     - ``global_connect`` skips a don't-touch cell, so spares marked before
+       their supplies are connected have none (the first floorplan trial
+       of the spares warned so for every gate)
+     - serious
+     - The marks are set after the supply connection
+     - floorplan log and LVS, run 42
+   * - P9
+     - Global placement releases every fixed standard cell that the
+       floorplan held at its pins, and would release the spares with them
+     - serious
+     - The release leaves the spares fixed, and every later legalization
+       keeps fixed cells in place
+     - ``make spare_cells`` (places against the floorplan), run 42

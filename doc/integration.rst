@@ -575,3 +575,48 @@ whose flow, RTL and sign-off configuration are 077fc8d's, and every stage
 output again equals run 38's, the GDS and SPEF without their dates
 (``runs/40_manifest.txt``). Release 1.0's flow did not repeat across
 machines, and release 1.1's does.
+
+Metal-only ECOs
+---------------
+
+From release 1.2 on the block carries 121 clusters of spare cells in its
+base layers (Spare cells in the specification). A functional fix after
+tape-out uses them in the metal layers alone, and sign-off's ``frozen``
+check with ``base_layers`` kept judges it.
+
+Start from a rebuild. Build the release commit with ``make gds`` at the
+flow's 8 threads and compare its ``run_manifest.txt`` (``make manifest``)
+with the release run's manifest in ``runs/``, stage by stage, the GDS and
+SPEF without their dates. The ``frozen`` check compares the ECO with that
+rebuild, not with the released masks, so an ECO on a rebuild that differs
+from the release would change masks that were never checked. Stop if any
+stage output differs.
+
+Pick the spares near the change. Every spare is named
+``spare_NNN_KIND``, where ``NNN`` is the cluster and ``KIND`` is one of
+``nand2``, ``nor2``, ``inv``, ``aoi21``, ``xnor2``, ``mux2``, ``buf``,
+``delay``, ``diode`` and ``flop``. The cluster's ties are ``spare_NNN_tie0``
+and ``spare_NNN_tie1``, on nets ``spare_NNN_tie0_net`` and
+``spare_NNN_tie1_net``. Every row lies within 100 um of a cluster's centre,
+so the nearest cluster is found from the final DEF by the cells'
+locations.
+
+Free a spare's inputs before you use them. Each input is held low through
+its cluster's tie net, so an ECO disconnects the input from the tie net and
+connects it to the new net. The gates and ties are marked don't-touch in the
+database: clear the mark on the cells you change, in the ECO script, and
+leave it on the rest. The outputs of the spare gates and the diode's pin are
+open. A spare flop is already clocked from the ``core_clk`` tree, reset by
+the core reset, enabled by ``scan_en`` and stitched into a ``core_clk``
+chain. Only its ``D`` is tied, so a new state bit needs ``D`` and ``Q``
+rewired, and the chain stays whole. A delay cell or a diode can be used for a
+hold or antenna repair of the ECO's own nets.
+
+Route only the touched nets (``global_route -start_incremental``,
+``odb::dbWire_destroy`` on each touched net, ``global_route
+-end_incremental``, ``detailed_route``), then run sign-off with a
+configuration of its own that holds a ``[frozen]`` table against the rebuilt
+final database, keeping ``base_layers``, ``pins`` and ``outline``, with the
+same limits. The router may move other wires but never a cell. ``make
+spare_cells`` then reports the spares used as changed, which is expected,
+and every spare left must still pass.

@@ -656,6 +656,138 @@ and TopMetal1 above the macros to their supply straps. ``trace_clk`` enters
 on the west edge beside ``cap_in_data``. The floorplan script derives the
 band from the final outline.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries spare cells, so that a fix found after tape-out can be
+made in the metal layers alone. A later metal-only ECO keeps every cell of
+the released base layers in its place, so the spares must already stand
+where such a fix will be needed, in the kinds that it will need.
+
+The likely ECO sites follow the data flow. The table gives them with the
+place of their registers after global placement without spares (run 41, a
+4-thread trial of the frozen RTL).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Unit
+     - Likely change
+     - Place (um from the die's south-west corner)
+   * - Trigger sequencer
+     - a condition's mode or source select, a counter's or timer's clear
+       and limit compare
+     - main region, x 300 to 1,800, y 550 to 840
+   * - Register file and AXI slave
+     - a write decode term, a read multiplexer leg, a response bit
+     - main region centre, x 650 to 1,400, y 390 to 850, and the AXI
+       registers at the south centre
+   * - Field comparators
+     - a hit's mask or compare term
+     - lane columns of the main region
+   * - Reply lanes
+     - the reply start, a CRC or encoder term
+     - channel and the gaps of rows A and B
+   * - Receive lanes
+     - a decoder error flag
+     - lane columns at the south edge
+
+Every ECO site therefore lies in the standard-cell area, 2.27 mm2 of rows
+outside the SRAMs and their keep-outs. The capture strips at the west and
+east edges hold only the pass-through registers of the capture bus and are
+left out of the spread.
+
+A cluster holds one of each cell below. The mix covers a gate-level fix of
+any of the sites above: a logic term needs the NAND, NOR, AND-OR-invert,
+inverter or XNOR, a select needs the multiplexer, and a new state bit needs
+the flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Cell
+     - Width (um)
+     - Why
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 1.92, 1.92, 1.44
+     - any logic term
+   * - ``sg13g2_a21oi_1``
+     - 2.40
+     - an enable or a clear folded into a term
+   * - ``sg13g2_xnor2_1``
+     - 3.84
+     - compare and CRC terms
+   * - ``sg13g2_mux2_1``
+     - 4.80
+     - a select, or a hold path in front of the spare flop
+   * - ``sg13g2_buf_8``
+     - 6.24
+     - a net of about 300 um rerouted to a distant site. It is the tree's
+       twig buffer too, so it can stand in for a clock buffer
+   * - ``sg13g2_dlygate4sd3_1``
+     - 4.32
+     - a hold repair, the flow's own delay cell
+   * - ``sg13g2_antennanp``
+     - 1.44
+     - an antenna repair of a rerouted net
+   * - ``sg13g2_sdfrbpq_1``
+     - 16.80
+     - a new state bit, the kit's scan flop with reset that the design uses
+   * - ``sg13g2_tielo`` (two)
+     - 1.92 each
+     - the ties of the cluster's inputs
+
+A metal-only ECO can add neither a delay cell nor a diode, and the closure
+ECOs of release 1.0 needed both, so each cluster holds one of each. No clock
+gate is placed. A spare gate would need a live clock pin to be of use,
+which adds a sink to the tree and moves the skew that the tree balances,
+and an enable can be built from the multiplexer in front of the spare flop.
+
+The spread sets the count. Every point of the rows outside the capture
+strips must lie within 100 um of a cluster's centre, which keeps an ECO
+net to a few hundred microns. A staggered lattice, with rows
+*r* + *e* apart, *e* from the box's edges and points 2 sqrt(*r*\ :sup:`2` -
+*e*\ :sup:`2`) apart in each row for a radius *r* of 100 um, covers a
+region with the fewest points. Over the main region (2,201 by 833 um) it
+takes 81 clusters in six rows, over the channel 15 in one row, and each of
+the six gaps between SRAM columns two. Where the sequencer, the counters,
+the timers and the register file's decode meet, a row of 11 more clusters
+runs at y 630 to 770 um, so that the densest ECO sites have two clusters
+within reach. Clusters that a held register or the edge push off their
+lattice point leave small gaps, and two more clusters close them. That
+gives 121 clusters, with every sampled point of the rows within 97.2 um of
+one.
+
+Each cluster spans two rows and 30.24 um, and holds 12 cells in 185 um2.
+The eight gates and the flop count as logic cells, so 121 clusters hold
+1,089 spare logic cells, 2.9% of the 37,409 logic cells that sign-off
+counts in release 1.1. The ties and the diode are not counted. At the power
+corner a cluster leaks about 12 nW, from the cells' default leakage.
+
+The inputs of every spare gate, and the flop's ``D``, are tied low by one of
+the cluster's two ``sg13g2_tielo`` cells, which drive 8 pins each, the kit's
+fanout limit. An ECO then frees an input by cutting its tie in metal. The
+gates' outputs and the diode's pin stay open. The gates and ties are marked
+don't-touch, so that repair neither sizes nor removes them.
+
+The spare flop is live. A flop with a tied clock is an unclocked register
+that the timing checks refuse, and the reset and ``scan_en`` trees are built
+with at most 8 loads per buffer, so a later ECO could not find a free pin on
+them. Each spare flop is therefore clocked by ``core_clk`` from a leaf of
+the planned tree, reset by the core reset, enabled by ``scan_en`` and
+stitched into one of the eight ``core_clk`` scan chains. Only ``D`` is tied.
+The tree builder, the reset and ``scan_en`` tree builders and the chain
+stitcher take the spare flops as they take every other flop.
+
+Clusters are placed at the floorplan, fixed, before global placement, so
+placement, the tree, repair and the fill flow around them and nothing moves
+them later. ``make spare_cells`` reads the final database and judges the
+count and mix of every cluster, the ties and open outputs, the spare flops'
+clock, reset, scan enable and chain, their places against the floorplan,
+and the spread.
+
 Power grid
 ----------
 

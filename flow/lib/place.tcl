@@ -108,7 +108,7 @@ proc tree_below {net} {
     if {[tree_is_buffer $inst]} {
       lappend buffers $inst
       foreach out [$inst getITerms] {
-        if {[$out isOutputSignal]} {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
           lassign [tree_below [$out getNet]] more_buffers more_leaves
           lappend buffers {*}$more_buffers
           lappend leaves {*}$more_leaves
