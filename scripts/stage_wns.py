@@ -8,11 +8,14 @@ import re
 import sys
 from pathlib import Path
 
-# stage, least setup WNS in ns, log; the clock ECO's rerouted and
-# re-extracted database must meet hold as well
+# stage, least setup WNS in ns, log
 STAGES = [("3_place", 0.60, None), ("4_cts", 0.35, None), ("5_1_grt", 0.15, None),
-          ("5_2_clock_eco_extracted", 0.0, "5_2_clock_eco_extract_slow.log"), ("signoff", 0.0, None)]
-HOLD_STAGES = {"5_2_clock_eco_extracted"}
+          ("5_2_clock_eco_extracted", None, "5_2_clock_eco_extract_slow.log"), ("signoff", 0.0, None)]
+
+# The clock ECO works on the routed database before the ECO rounds repair
+# setup, so its rerouted and re-extracted database must keep the routed
+# database's setup WNS and meet hold.
+HOLD_STAGES = {"5_2_clock_eco_extracted": ("5_route_extracted", "5_route_extract_slow.log")}
 TIMING = re.compile(r"^timing: (\S+) setup WNS (-?\d+(?:\.\d+)?) ns TNS (-?\d+(?:\.\d+)?) ns \(slow\), "
                     r"hold WNS (-?\d+(?:\.\d+)?) ns \(fast\)\s*$")
 
@@ -80,17 +83,26 @@ def main():
             figures, source = read_log(Path(args.logs) / (log or f"{stage}.log"), stage)
         if figures is None:
             say(f"ERROR {source}")
-            rows.append([stage, "", "", "", f"{least:.2f}", "missing" if source.startswith("missing") else "unread"])
+            rows.append([stage, "", "", "", number(least, 2), "missing" if source.startswith("missing") else "unread"])
             failed = True
             continue
         setup, total, hold = figures
+        if least is None:
+            before, before_source = read_log(Path(args.logs) / HOLD_STAGES[stage][1], HOLD_STAGES[stage][0])
+            if before is None:
+                say(f"ERROR {before_source}")
+                rows.append([stage, number(setup, 3), number(total, 1), number(hold, 3), "", "unread"])
+                failed = True
+                continue
+            least = round(before[0], 3)
         result = "pass" if setup >= least else "fail"
         if stage in HOLD_STAGES and (hold is None or hold < 0):
             result = "fail"
         failed |= result != "pass"
         hold_text = f", hold WNS {hold:.3f} ns, at least 0" if stage in HOLD_STAGES and hold is not None else ""
-        say(f"{stage}: setup WNS {setup:.3f} ns, at least {least:.2f} ns{hold_text}, {result} ({source})")
-        rows.append([stage, number(setup, 3), number(total, 1), number(hold, 3), f"{least:.2f}", result])
+        digits = 3 if stage in HOLD_STAGES else 2
+        say(f"{stage}: setup WNS {setup:.3f} ns, at least {least:.{digits}f} ns{hold_text}, {result} ({source})")
+        rows.append([stage, number(setup, 3), number(total, 1), number(hold, 3), number(least, digits), result])
 
     # targets above the bars
     measured = {row[0]: float(row[1]) for row in rows if row[1] != ""}
