@@ -334,6 +334,23 @@ clock_skew: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 	  --final-odb $(BUILD)/6_final.odb --spef-dir $(SIGNOFF_OUT)/parasitics --build build/clock_skew --threads 4 \
 	  --max-skew $(TARGET_SKEW_NS) --max-latency $(TARGET_LATENCY_NS)
 
+# spare cell clusters of the final database against the specification's
+# spare plan: count and mix, ties, live flops, placement and spread
+SPARE_CLUSTERS :=
+SPARE_MIX := sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_inv_1:1 sg13g2_a21oi_1:1 sg13g2_xnor2_1:1 sg13g2_mux2_1:1 \
+  sg13g2_buf_8:1 sg13g2_dlygate4sd3_1:1 sg13g2_antennanp:1 sg13g2_sdfrbpq_1:1 sg13g2_tielo:2
+SPARE_REACH_UM := 100
+SPARE_TIE_FANOUT := 8
+SPARE_LIMITS := --mix $(SPARE_MIX) --reach $(SPARE_REACH_UM) --tie-fanout $(SPARE_TIE_FANOUT)
+.PHONY: spare_cells spare_cells_selftest
+spare_cells: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
+	$(PYTHON) scripts/spare_cells.py --floorplan $(BUILD)/2_floorplan.odb --final $(BUILD)/6_final.odb \
+	  --json build/spare_cells/spares.json $(if $(SPARE_CLUSTERS),--clusters $(SPARE_CLUSTERS)) $(SPARE_LIMITS)
+
+# the spare cell check on the committed cases, without a database
+spare_cells_selftest:
+	$(PYTHON) scripts/spare_cells.py --selftest tests/cases $(SPARE_LIMITS)
+
 # the kit's antenna deck without its allowance for a driver that only a
 # higher metal joins, on the final GDS
 antenna_strict: $(BUILD)/6_final.gds
