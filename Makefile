@@ -241,7 +241,7 @@ signoff:
 	signoff run signoff/$(DESIGN).toml > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -1 $(BUILD)/signoff.log; \
 	$(MAKE) -k scan xcheck stage_wns rc_correlation current_density final_floorplan crossing_hold \
-	  antenna_strict supply_current power_breakdown clock_skew check_views || status=1; \
+	  antenna_strict supply_current power_breakdown clock_skew spare_cells check_views || status=1; \
 	exit $$status
 
 # Create the annotated tags of every release in the table, in a clone.
@@ -278,7 +278,7 @@ bench-ci:
 early-ci: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.odb
 
-ci: bench-ci flow-ci early-ci
+ci: bench-ci flow-ci early-ci spare_cells_selftest
 
 # the project's own checks, after a sign-off run
 SIGNOFF_OUT := build/signoff/$(DESIGN)
@@ -348,7 +348,7 @@ clock_skew: $(BUILD)/4_cts.odb $(BUILD)/5_1_grt.odb $(BUILD)/6_final.odb
 
 # spare cell clusters of the final database against the specification's
 # spare plan: count and mix, ties, live flops, placement and spread
-SPARE_CLUSTERS :=
+SPARE_CLUSTERS := 121
 SPARE_MIX := sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_inv_1:1 sg13g2_a21oi_1:1 sg13g2_xnor2_1:1 sg13g2_mux2_1:1 \
   sg13g2_buf_8:1 sg13g2_dlygate4sd3_1:1 sg13g2_antennanp:1 sg13g2_sdfrbpq_1:1 sg13g2_tielo:2
 SPARE_REACH_UM := 100
@@ -357,7 +357,7 @@ SPARE_LIMITS := --mix $(SPARE_MIX) --reach $(SPARE_REACH_UM) --tie-fanout $(SPAR
 .PHONY: spare_cells spare_cells_selftest
 spare_cells: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
 	$(PYTHON) scripts/spare_cells.py --floorplan $(BUILD)/2_floorplan.odb --final $(BUILD)/6_final.odb \
-	  --json build/spare_cells/spares.json $(if $(SPARE_CLUSTERS),--clusters $(SPARE_CLUSTERS)) $(SPARE_LIMITS)
+	  --json build/spare_cells/spares.json --clusters $(SPARE_CLUSTERS) $(SPARE_LIMITS)
 
 # the spare cell check on the committed cases, without a database
 spare_cells_selftest:

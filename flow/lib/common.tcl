@@ -186,6 +186,16 @@ proc read_stage_spef {spef} {
 proc save_stage {name} {
   global build
   set path $build/$name.odb
+
+  # Fix the spares again, because timing repair leaves a cell that it tried
+  # at another size PLACED, as one spare flop was after global routing.
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
+      puts "flow: [$inst getName] was [$inst getPlacementStatus], fixed again in place"
+      $inst setPlacementStatus FIRM
+    }
+  }
+
   set tightened [info exists ::flow(antenna_car)]
   restore_antenna_rules
   write_db $path
