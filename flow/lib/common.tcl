@@ -187,8 +187,9 @@ proc save_stage {name} {
   global build
   set path $build/$name.odb
 
-  # Fix the spares again, because timing repair leaves a cell that it tried
-  # at another size PLACED, as one spare flop was after global routing.
+  # Fix the spares again, because repair at global routing left one spare
+  # flop PLACED in its own place (run 42), where a later legalization could
+  # move it.
   foreach inst [[ord::get_db_block] getInsts] {
     if {[string match spare_* [$inst getName]] && [$inst getPlacementStatus] ne "FIRM"} {
       puts "flow: [$inst getName] was [$inst getPlacementStatus], fixed again in place"
