@@ -354,10 +354,14 @@ SPARE_MIX := sg13g2_nand2_1:1 sg13g2_nor2_1:1 sg13g2_inv_1:1 sg13g2_a21oi_1:1 sg
 SPARE_REACH_UM := 100
 SPARE_TIE_FANOUT := 8
 SPARE_LIMITS := --mix $(SPARE_MIX) --reach $(SPARE_REACH_UM) --tie-fanout $(SPARE_TIE_FANOUT)
-.PHONY: spare_cells spare_cells_selftest
+.PHONY: spare_cells spare_cells_selftest spare_picture
 spare_cells: $(BUILD)/2_floorplan.odb $(BUILD)/6_final.odb
 	$(PYTHON) scripts/spare_cells.py --floorplan $(BUILD)/2_floorplan.odb --final $(BUILD)/6_final.odb \
 	  --json build/spare_cells/spares.json --clusters $(SPARE_CLUSTERS) $(SPARE_LIMITS)
+
+# the spare clusters over the final database's cell density
+spare_picture: $(BUILD)/6_final.odb scripts/spare_picture.py
+	$(OPENROAD) -python -no_splash -exit scripts/spare_picture.py $(BUILD)/6_final.odb --out $(BUILD)/6_final_spares.png
 
 # the spare cell check on the committed cases, without a database
 spare_cells_selftest:
