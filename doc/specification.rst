@@ -757,8 +757,8 @@ the timers and the register file's decode meet, a row of 11 more clusters
 runs at y 630 to 770 um, so that the densest ECO sites have two clusters
 within reach. Clusters that a held register or the edge push off their
 lattice point leave small gaps, and two more clusters close them. That
-gives 121 clusters, with every sampled point of the rows within 97.2 um of
-one.
+gives 121 clusters. ``make spare_cells`` samples the rows every 5 um and
+finds every point within 97.9 um of a cluster's centre (run 42).
 
 Each cluster spans two rows and 30.24 um, and holds 12 cells in 185 um2.
 The eight gates and the flop count as logic cells, so 121 clusters hold

@@ -103,13 +103,14 @@ proc size_clock_drivers {} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
       set inst [get_cells -of_objects $driver]
       if {[get_name [get_lib_cells -of_objects $inst]] in $tree_cells} {
-        dict set drivers [get_full_name $inst] 1
+        dict lappend drivers [get_full_name $inst] $pin
       }
     }
   }
   set sized 0
   set split 0
   set buffers 0
+  set beside 0
   foreach name [dict keys $drivers] {
     set inst [get_cells $name]
     set next [larger_cell [get_lib_cells -of_objects $inst]]
@@ -124,9 +125,24 @@ proc size_clock_drivers {} {
       incr buffers [split_clock_leaf $db_inst $sinks $block(clock_split_span) $block(clock_split_cell) \
         eco_clock_split_${::eco_round} $buffers]
       incr split
+      continue
+    }
+
+    # Give each slow register pin of a branch net, or of a leaf with one
+    # sink, a buffer of its own beside it. In run 42 the trace_clk tree hung
+    # the synchronizer's first stage at the south centre on a branch net
+    # of about 1.3 mm from an sg13g2_buf_16, and sign-off read 196 ps at
+    # the typical corner.
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    foreach pin [lsort -unique [dict get $drivers $name]] {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      insert_buffer -load_pins [list $pin] -buffer_cell $block(clock_split_cell) \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name eco_clock_pin_${::eco_round}_$beside -net_name eco_clock_pin_${::eco_round}_net_$beside
+      incr beside
     }
   }
-  puts "eco: [dict size $drivers] tree buffers over $block(clock_slew) ns of clock slew, $sized resized, $split split by $buffers $block(clock_split_cell)"
+  puts "eco: [dict size $drivers] tree buffers over $block(clock_slew) ns of clock slew, $sized resized, $split split by $buffers $block(clock_split_cell), $beside pins given a $block(clock_split_cell) beside them"
 }
 
 # Give the driver of each slew or capacitance miss, and of each macro input
