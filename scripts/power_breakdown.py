@@ -56,6 +56,8 @@ def read_table(path):
 
 def unit_of(name):
     """Return the unit that an instance name places it in, or None."""
+    if name.startswith("spare_"):
+        return "spares"
     found = re.match(r"gen_lane\[(\d+)\]\.(u_\w+)", name)
     if found:
         return found.group(2)
@@ -225,6 +227,10 @@ def main():
                 stream.write(unit + "," + ",".join(f"{values[category] * 1e3:.3f}" for category in CATEGORIES)
                              + f",{sum(values.values()) * 1e3:.3f}\n")
         say(f"wrote {table}")
+        spares = by_unit.get("spares")
+        if spares:
+            say(f"spare cells: {sum(spares.values()) * 1e3:.3f} mW, {spares['clock network'] * 1e3:.3f} mW of it at "
+                f"the spare flops' clock pins and {spares['leakage'] * 1e6:.2f} uW of leakage")
 
         # power target on sign-off's own figure
         if args.max_mw is not None:
