@@ -3,9 +3,9 @@ Flow guide
 
 The flow builds a block from RTL to GDS and hand-off views on IHP SG13G2
 with Yosys, OpenROAD and KLayout, driven by make. It is a small Tcl library
-in ``flow/lib`` and four files of your own in ``flow/<block>``, where
+in ``flow/lib`` and five files of your own in ``flow/<block>``, where
 ``<block>`` is your top module. The library holds the steps and a default
-for every setting. Your four files hold what belongs to your block alone,
+for every setting. Your five files hold what belongs to your block alone,
 and your edits stay within them. trg was the first block built with
 it, and trg's values are used as examples below.
 
@@ -37,10 +37,9 @@ Block files
      - both ECO rounds
      - the ECO settings, and any change asked for on the frozen design
    * - ``clock_eco.tcl``
-     - ``flow/lib/clock_eco.tcl``, run by hand on a routed database
-     - the window and limits of the post-route clock ECO, which hangs late
-       clock gates one level higher. It has no Makefile rule and is not a
-       stage of the flow yet (trial run 39)
+     - the clock ECO stage (``make clock_eco``), on the routed database
+     - the window and limits of the clock ECO, which hangs late clock gates
+       one level higher and reroutes their nets before the ECO rounds
 
 The floorplan file can use the synthesis figures in ``synth(...)``
 (``area_without_buffers_um2``, ``flops``, ``macro_area_um2`` and others,
@@ -325,10 +324,12 @@ stage (the databases, ``1_synth.v`` with ``1_synth_cells.tcl``, and every
 keeps their times. make then takes up from the first stage whose inputs
 differ from that build's. A build folder under another path does not
 serve, because the paths are part of the hash. Results repeat exactly at a
-fixed thread count, so compare runs at the same ``block(threads)``.
+fixed thread count, so compare runs at the same ``block(threads)``. A
+trial can run at another count with ``FLOW_THREADS=4 make STAGE``, which
+replaces ``block(threads)`` in every stage it runs.
 
 The library's version is in ``flow/lib/VERSION``, and every stage log
-prints it (``flow: library 1.1``). The file is an input of every stage, so
+prints it (``flow: library 1.2``). The file is an input of every stage, so
 raise the version with each change to the library, and a build with the new
 version reruns from synthesis. ``make manifest`` writes
 ``build/<block>/run_manifest.txt`` with the commit, the library version,
