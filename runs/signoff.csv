@@ -3,16 +3,16 @@ trg,bench_reply_cycles,262
 trg,bench_rx_symbols_per_cycle,8
 trg,bench_turnaround_cycles,10
 trg,bench_turnaround_spread_cycles,0
-trg,cell_area_um2,845492
+trg,cell_area_um2,863272
 trg,core_area_um2,3.02879e+06
 trg,die_area_um2,3.05605e+06
-trg,excepted_endpoints,13273
+trg,excepted_endpoints,13528
 trg,exceptions,20
-trg,hold_slack_ns,0.07407
+trg,hold_slack_ns,0.08057
 trg,max_delays_ns,85.599
 trg,period_ns,8.533
-trg,power_mw,32.0248
-trg,setup_slack_ns,0.315851
+trg,power_mw,33.188
+trg,setup_slack_ns,0.329977
 trg,synth_cells,48428
-trg,timed_endpoints,39793
-trg,wire_length_um,5.16151e+06
+trg,timed_endpoints,40284
+trg,wire_length_um,5.05479e+06

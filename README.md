@@ -13,47 +13,41 @@ an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The picture is the final database of release 1.1, drawn from run 38's,
-which run 40, the release run, repeats byte for byte: the SRAM rows along
-the north edge, the receive pins on the south edge, and the capture strips
-at the west and east edges.
+The picture is the final database of release 1.2, drawn by run 43, which
+run 44, the release run, repeats byte for byte: the SRAM rows along the
+north edge, the receive pins on the south edge, and the capture strips at
+the west and east edges. The second picture (`make spare_picture`, run 43)
+shows the 121 spare clusters in red, with their 100 um reach, over the cell
+density.
+
+![spare clusters](runs/trg_spares.png)
 
 ## Status
 
 The block is **not signed off**, because two of the project's own targets
 are open.
 
-- Release 1.1 ended in `SIGNOFF PASS` in its release run, run 40, with
-  every check judging, the lock and record checks included. Run 40 is
-  `make signoff` from a clean clone of commit 230f9b6 at the flow's 8
-  threads, judged against the record that `make record` wrote from run 37.
-  Every stage output of run 40 equals runs 37's and 38's byte for byte (the
-  GDS and SPEF compared without their dates). Run 38, the same flow from
-  commit 077fc8d, had ended in `SIGNOFF PASS` on the machine before, which
-  was shut down while the kit's extra DRC rules ran on run 38's GDS; run 40
-  ran on the machine that replaced it.
-- Release 1.1 replaces the clock tree builder's `core_clk` tree with a
-  planned tree. The mean insertion delay fell from 3.011 to 1.559 ns,
-  setup after the tree rose from +0.362 to +0.602 ns, sign-off setup from
-  +0.076 to +0.316 ns, and power fell from 41.59 to 32.02 mW.
-- The `core_clk` skew on the final database is 0.396 ns at the slow corner,
-  against a target of 0.35 ns. Nine of the 6,250 clock pins lie outside
-  the best 0.35 ns window, and the skew grows by about 0.1 ns from global
-  routing to the final database. After three attempts it is listed in
-  `signoff/pending` with its cause, and `make clock_skew` fails on it. The
-  third, a post-route ECO that hangs the latest clock gates one level
-  higher (`flow/lib/clock_eco.tcl`, run 39), reached 0.346 ns on a copy of
-  run 37's final database, but it is a trial: it has no Makefile rule and
-  is not a stage of release 1.1's flow.
-- The RC correlation check fails: 26.3% of the nets over 100 um have a
+- Release 1.2 adds spare cells for metal-only ECOs: 121 clusters of eight
+  tied gates, a hold delay cell, an antenna diode and a live scan flop,
+  fixed at the floorplan so that every row outside the capture strips lies
+  within 100 um of one (97.9 um at worst). `make spare_cells` judges them
+  on the final database. The specification gives the plan, and the
+  integration notes say how an ECO uses them.
+- The post-route clock ECO is now the flow stage `5_2_clock_eco`, between
+  detailed routing and the ECO rounds. It takes the `core_clk` skew from
+  0.387 ns on the routed database to 0.358 ns on the final one (slow),
+  against 0.396 ns in release 1.1 and a target of 0.35 ns. The target is
+  still missed, and `signoff/pending` gives the figures and the cause.
+- Release 1.2's release run, run 44, is `make signoff` from a clean clone
+  of its flow commit at the flow's 8 threads, judged against the record
+  that `make record` wrote from run 43.
+- The RC correlation check fails: 25.3% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
-  90% (run 40, as in run 38; 24.2% in release 1.0). It stays listed in
+  90% (run 43; 26.3% in release 1.1). It stays listed in
   `signoff/pending`.
-- Release 1.0 does not repeat on another host, as its rebuild showed (runs
-  30 and 31), because its floorplan ordered registers by their memory
-  addresses. Release 1.1 orders them by name, and it repeats: run 40, on
-  the replacement machine, equals run 38 at every stage output. The
-  integration notes give the figures.
+- Release 1.0 does not repeat on another host (runs 30 and 31), because
+  its floorplan ordered registers by their memory addresses. Releases 1.1
+  and 1.2 order them by name and repeat.
 
 Every figure below comes from run 40 unless it names another run; run 38
 gave the same figures. The report lines are quoted in the run records.
@@ -188,20 +182,25 @@ make ci
 ```
 
 It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants`,
-the flow through global placement with its checks, and
-`signoff run signoff/trg.toml --early` on the placed database.
+the flow through global placement with its checks,
+`signoff run signoff/trg.toml --early` on the placed database, and the
+spare cell check on its committed good and bad cases
+(`make spare_cells_selftest`).
 
 `make STAGE` builds the flow up to a stage (`synth`, `floorplan`,
-`global_place`, `place`, `cts`, `global_route`, `route`, `final`, `gds`,
-`views`), and each stage is redone only when the content of its inputs
-changes. `make signoff` rebuilds everything from a clean build, runs
+`global_place`, `place`, `cts`, `global_route`, `route`, `clock_eco`,
+`final`, `gds`, `views`), and each stage is redone only when the content of
+its inputs changes. `FLOW_THREADS=4 make STAGE` runs a trial at another
+thread count. `make signoff` rebuilds everything from a clean build, runs
 `signoff run signoff/trg.toml` and then the project's own checks. It took
 about 100 minutes on 8 threads (run 38; run 40 took 130 with the extra
 DRC rules running beside it). It writes `build/trg/run_manifest.txt`
 after the views, which `make manifest` also writes on its own, and
 `make manifest PARTIAL=1` lists what a partial build lacks. `make tags`
 creates the release tags of `releases.csv`. `tests/run_bench.sh [RUN]` runs
-the bench alone. `make record` rewrites `runs/signoff.csv` from a full sign-off run
+the bench alone. `make spare_cells` judges the spare clusters of the final database, and
+`make spare_picture` draws them over the cell density.
+`make record` rewrites `runs/signoff.csv` from a full sign-off run
 after a deliberate change, so that the record check of later runs judges
 against it. The flow itself is described in the specification's
 Implementation section, and the flow guide tells the owner of the next block
