@@ -433,7 +433,7 @@ too.
      - Spare flops are live: clocked from a leaf of the planned
        ``core_clk`` tree, reset by the core reset, enabled by ``scan_en``
        and stitched into a ``core_clk`` chain, with only ``D`` tied
-     - ``make spare_cells`` and the scan shift simulation, run 42
+     - ``make spare_cells`` and the scan shift simulation, run 43
    * - P2
      - The reset and ``scan_en`` trees are built with 8 loads per buffer,
        the kit's fanout limit, so an ECO that adds a flop finds no free
@@ -441,7 +441,7 @@ too.
      - serious
      - The spare flops are on both trees from the floorplan on, so the tree
        builders count them
-     - ``make spare_cells``, run 42
+     - ``make spare_cells``, run 43
    * - P3
      - A fix that keeps the base layers needs a hold delay cell or an
        antenna diode, as the closure ECOs of release 1.0 did, and cannot
@@ -449,7 +449,7 @@ too.
      - serious
      - Every cluster holds one ``sg13g2_dlygate4sd3_1`` and one
        ``sg13g2_antennanp``
-     - ``make spare_cells`` (mix), run 42
+     - ``make spare_cells`` (mix), run 43
    * - P4
      - The clock ECO judged before routing: run 39's gate moves read
        0.312 ns unrouted against 0.346 ns routed, and its hold was checked
@@ -458,7 +458,7 @@ too.
      - The clock ECO is a stage after detailed routing. ``make stage_wns``
        holds its rerouted and re-extracted database to setup and hold of
        at least 0, and the ECO rounds repair on fresh extractions after it
-     - ``make stage_wns``, run 42
+     - ``make stage_wns``, runs 42 and 43: the stage kept setup at -0.141 ns and hold at +0.052 ns on its own extraction
    * - P5
      - A later metal-only ECO starts from a rebuild that differs from the
        released masks, and the ``frozen`` check, which compares the ECO
@@ -467,7 +467,7 @@ too.
      - The release run must equal the recorded run at every stage output,
        and the integration notes tell an ECO to compare its rebuild with
        the release run's manifest first
-     - release run manifest against run 42's
+     - run 44's manifest against run 43's
    * - P6
      - Spares added after global placement take whatever space is left,
        which is least where the logic, and so the likely ECO sites, are
@@ -476,7 +476,7 @@ too.
      - Clusters are fixed at the floorplan on a staggered lattice of
        radius 100 um, with a row of extra clusters over the sequencer and
        register file
-     - ``make spare_cells`` (spread), run 42
+     - ``make spare_cells`` (spread), run 43: 97.9 um at worst
    * - P7
      - The floorplan gives every tie load its own tie cell, and spares
        tied before that step would get scattered ties outside their
@@ -484,18 +484,18 @@ too.
      - minor
      - Spares are laid down after the tie repair, with two ties of their
        own in each cluster, marked don't-touch
-     - ``make spare_cells`` (ties), run 42
+     - ``make spare_cells`` (ties), run 43
    * - P8
      - ``global_connect`` skips a don't-touch cell, so spares marked before
        their supplies are connected have none (the first floorplan trial
        of the spares warned so for every gate)
      - serious
      - The marks are set after the supply connection
-     - floorplan log and LVS, run 42
+     - floorplan log and LVS, runs 42 and 43
    * - P9
      - Global placement releases every fixed standard cell that the
        floorplan held at its pins, and would release the spares with them
      - serious
      - The release leaves the spares fixed, and every later legalization
        keeps fixed cells in place
-     - ``make spare_cells`` (places against the floorplan), run 42
+     - ``make spare_cells`` (places against the floorplan) failed on run 42, where repair left one spare flop PLACED, and passes on run 43, where every stage fixes the spares again

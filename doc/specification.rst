@@ -788,6 +788,16 @@ count and mix of every cluster, the ties and open outputs, the spare flops'
 clock, reset, scan enable and chain, their places against the floorplan,
 and the spread.
 
+As built in release 1.2 (run 43, and run 44 equal to it), the 121 clusters
+hold 1,452 cells in 22,393 um2, and the utilization of the final database
+is 49.6% with them (49.0% in release 1.1). With the spare flops on the
+tree, the ``core_clk`` skew on the final database is 0.358 ns at the slow
+corner, 0.230 ns typical and 0.153 ns fast, with a mean insertion delay of
+1.551 ns. The clock network draws 23.37 mW of the 33.19 mW on the sustained
+workload (22.10 of 32.02 mW in release 1.1), because the spare flops are
+clocked on every cycle, unlike the register file's gated bytes, and 1.08 mW
+is drawn at their clock pins. The spare cells leak 1.91 uW.
+
 Power grid
 ----------
 

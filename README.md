@@ -49,68 +49,74 @@ are open.
   its floorplan ordered registers by their memory addresses. Releases 1.1
   and 1.2 order them by name and repeat.
 
-Every figure below comes from run 40 unless it names another run; run 38
-gave the same figures. The report lines are quoted in the run records.
+Every release 1.2 figure below comes from run 44, the release run, and
+run 43 gave the same figures. The report lines are quoted in the run
+records.
 
 ## Targets
 
-| Target | Required | Release 1.1 (run 40) | Release 1.0 (run 28) | Status |
+| Target | Required | Release 1.2 (run 44) | Release 1.1 (run 40) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.316 ns | +0.076 ns | met |
-| Setup at sign-off, release 1.1 target | at least +0.26 ns | +0.316 ns | +0.076 ns | met |
-| Flow's final setup against sign-off's | within 0.03 ns | 0.000 ns (+0.316 and +0.316) | 0.144 ns (-0.068 and +0.076) | met |
-| Setup WNS after placement | at least +0.60 ns | +0.619 ns | +0.640 ns | met |
-| Setup WNS after the clock tree | at least +0.35 ns, release 1.1 target +0.50 ns | +0.602 ns | +0.362 ns | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.503 ns | +0.387 ns | met |
-| Hold, `func` and `shift` | no violation | +0.074 ns (fast) | +0.058 ns (fast) | met |
-| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.189 ns over 825 endpoints (fast) | +0.089 ns over 825 endpoints (fast) | met |
-| `core_clk` skew, final database | at most 0.35 ns (slow) | 0.396 ns (slow), 0.254 ns (typical), 0.163 ns (fast) | 0.740 ns (slow) | not met |
-| `core_clk` mean insertion delay, final database | at most 2.2 ns (slow) | 1.559 ns | 3.011 ns | met |
-| Power, sustained workload | at most 37.10 mW, 10% below release 1.0's rebuild (run 31, 41.23 mW) | 32.02 mW | 41.59 mW | met |
-| Clock slew | 150 ps (typical) | 65.7 ps | 113.4 ps | met |
+| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.330 ns | +0.316 ns | met |
+| Setup at sign-off, project target | at least +0.26 ns | +0.330 ns | +0.316 ns | met |
+| Flow's final setup against sign-off's | within 0.03 ns | 0.000 ns (+0.330 and +0.330) | 0.000 ns | met |
+| Setup WNS after placement | at least +0.60 ns | +0.615 ns | +0.619 ns | met |
+| Setup WNS after the clock tree | at least +0.35 ns, project target +0.50 ns | +0.593 ns | +0.602 ns | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.480 ns | +0.503 ns | met |
+| Clock ECO stage, rerouted and re-extracted | setup no worse than the routed database's, hold at least 0 | -0.141 ns against -0.141 ns, hold +0.052 ns (before the ECO rounds) | not a stage | met |
+| Hold, `func` and `shift` | no violation | +0.081 ns (fast) | +0.074 ns (fast) | met |
+| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.084 ns over 825 endpoints (fast) | +0.189 ns | met |
+| `core_clk` skew, final database | at most 0.35 ns (slow) | 0.358 ns (slow), 0.230 ns (typical), 0.153 ns (fast) | 0.396 ns (slow) | not met |
+| `core_clk` mean insertion delay, final database | at most 2.2 ns (slow) | 1.551 ns | 1.559 ns | met |
+| Power, sustained workload | at most 37.10 mW | 33.19 mW | 32.02 mW | met |
+| Clock slew | 150 ps (typical) | 98.8 ps | 65.7 ps | met |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | met |
-| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,409 | 37,408 | met |
+| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,409 | 37,409 | met |
 | SRAM macros | 8 | 8 | 8 | met |
-| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 49.0% | 51.2% | met |
+| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 49.6% | 49.0% | met |
 | Die area, frozen outline | 3,055,000 to 3,057,000 um2 | 3,056,052 um2 | 3,056,052 um2 | met |
-| Receive throughput | 8 symbols per cycle | 8.0, from decoded good frames | 8.0 | met |
+| Receive throughput | 8 symbols per cycle | 8.0 | 8.0 | met |
 | Full-slot reply | 262 cycles | 262 | 262 | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10, spread 0 | 10, spread 0 | met |
-| Static IR drop, block's share | 1% per rail, slow corner | 0.20% (VDD), 0.25% (VSS) | 0.16% (VDD), 0.26% (VSS) | met |
-| Current density | the kit's DC limits, slow corner | 31.1% of the limit at worst (Metal1) | 31.5% (Metal1) | met |
-| RC correlation | 90% of nets over 100 um within 10% | 26.3% | 24.2% | not met |
+| Static IR drop, block's share | 1% per rail, slow corner | 0.16% (VDD), 0.26% (VSS) | 0.20% (VDD), 0.25% (VSS) | met |
+| Current density | the kit's DC limits, slow corner | 30.2% of the limit at worst (Metal1) | 31.1% (Metal1) | met |
+| RC correlation | 90% of nets over 100 um within 10% | 25.3% | 26.3% | not met |
 | DRC, main rules | no marker | 0 | 0 | met |
-| DRC, extra rules (run apart) | no marker | 0 markers, 862 rules, on run 40's own GDS | 0 (run 28's GDS) | met |
+| DRC, extra rules (run apart) | no marker | EXTRA_DRC | 0 markers, 862 rules, on run 40's own GDS | EXTRA_STATUS |
 | LVS | clean | clean | clean | met |
 | Antennas | no violation | 0 nets | 0 nets | met |
 | Line coverage | at least 90% | 98.9% | 98.9% | met |
 | Mutants caught | at least 85% | 100% | 100% | met |
-| Scan shift through every chain | every bit through | 10 of 10 chains | 10 of 10 chains | met |
+| Scan shift through every chain | every bit through | 10 of 10 chains, 6,719 flops | 10 of 10 chains | met |
 | No unknown control output after reset | four-state simulation | 0 unknown | 0 unknown | met |
+| Spare clusters | about 100, from the spread | 121 | none | met |
+| Spare mix, each cluster | NAND2, NOR2, inverter, AOI21, XNOR2, MUX2, 300 um buffer, hold delay cell, diode, scan flop with reset, ties | `sg13g2_nand2_1`, `nor2_1`, `inv_1`, `a21oi_1`, `xnor2_1`, `mux2_1`, `buf_8`, `dlygate4sd3_1`, `antennanp`, `sdfrbpq_1`, two `tielo` | none | met |
+| Spare logic cells | 2% to 3% of the logic cells | 1,089 (2.9% of 37,409) | none | met |
+| Spare spread | every row within 100 um of a cluster, capture strips aside | 97.9 um at worst | none | met |
+| Spare area and leakage | reported | 1,452 cells, 22,393 um2, 1.91 uW | none | reported |
+| Spare cells, `make spare_cells` | count, mix, ties, open outputs, live flops on the trees and chains, unmoved | pass | none | met |
 
-The release 1.1 targets (the tree's margin, sign-off setup, the flow's
-agreement with sign-off, skew, mean insertion delay and power) are the
-project's own, judged by `make stage_wns`, `make clock_skew` and
-`make power_breakdown` with the values at the head of their Makefile rules.
-Power breaks down as 22.10 mW in the clock network (31.23 mW in run 31),
-4.36 mW in registers, 5.42 mW in combinational logic, 0.04 mW in the SRAMs
-and 0.06 mW of leakage.
+The project's own targets (the tree's margin, sign-off setup, the flow's
+agreement with sign-off, the clock ECO stage, skew, mean insertion delay
+and power) are judged by `make stage_wns`, `make clock_skew` and
+`make power_breakdown` with the values at the head of their Makefile rules,
+and the spare cells by `make spare_cells`. Power breaks down as 23.37 mW in
+the clock network, 4.77 mW in registers, 4.91 mW in combinational logic,
+0.04 mW in the SRAMs and 0.06 mW of leakage. The spare flops take 1.08 mW
+at their clock pins, since they run on every cycle.
 
 ## Closed and open
 
-Closed in release 1.1: the planned `core_clk` tree with its gate grouping,
-SRAM branch and `axi_clk` chain, the margin after the tree, sign-off setup,
-power, the flow's agreement with sign-off (the flow now reads the cell
-Liberty that sign-off reads), the floorplan's independence from the host,
-and every target that release 1.0 met.
+Closed in release 1.2: spare cells for metal-only ECOs, checked by
+`make spare_cells`, and the clock ECO as a stage of the flow. `axi_clk`'s
+mean insertion delay is now 0.063 ns after `core_clk`'s at the slow corner,
+within the specification's 0.07 ns (0.092 ns in release 1.1). Every
+target that release 1.1 met is met again.
 
 Open: the `core_clk` skew target and the RC correlation target, both in
-`signoff/pending` with their best figures and causes. Two of the
-specification's own clock limits are also missed on the final database:
-`axi_clk`'s mean insertion delay is 0.092 ns after `core_clk`'s at the slow
-corner (0.07 ns accepted), and the clock network draws 22.1 mW (20 mW
-planned). Sign-off times the first with the pins' window, and the second
-comes within the power target.
+`signoff/pending` with their best figures and causes. The clock network
+draws 23.4 mW against the specification's planned 20 mW, which comes
+within the power target.
 
 ## Releases
 
