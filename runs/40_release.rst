@@ -87,13 +87,15 @@ The kit's extra rules (all 862, ``extra_rules = true`` in a scratch copy
 of the configuration, ``signoff run --only drc`` in its own ``--out``)
 ran on run 40's own GDS from 20:46, as soon as it was written, to 23:27,
 beside the rest of the run, each deck on one thread. The first two lines
-are the log's, and the last four are read from the check's ``report.json``:
+are the log's, and the last four are read from the check's ``report.json``.
+The machine's build folder is shown as ``build/`` and the check's own
+``--out`` folder as ``out/``:
 
 .. code-block:: text
 
-   c171bcf883a1805dad37d5ad5ddd50cd7dcf670e4be08522fd66d510829cf431  /var/cache/trg-run40/trg/6_final.gds
+   c171bcf883a1805dad37d5ad5ddd50cd7dcf670e4be08522fd66d510829cf431  build/trg/6_final.gds
    PASS  drc          3 of 3 items passed, 9661 s
-   deck: ran 862 KLayout rules; markers in /var/cache/trg-drcx40-out/drc
+   deck: ran 862 KLayout rules; markers in out/drc
    figures: drc_violations 0
    note: black boxes, not checked inside: RM_IHPSG13_1P_512x32_c2_bm_bist (the kit's)
    note: density was not checked

@@ -451,6 +451,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 48,217 (placement)
      - 812,267 (placement); 863,250 (sign-off)
      - 47.9% (placement), 49.6% (final)
+   * - 43
+     - 070d90a
+     - 6
+     - release 1.2's record: a clean clone of f97a16c at 8 threads, then make record; SIGNOFF PASS (29 passed, record written); final core_clk skew 0.358 ns (slow); make spare_cells passed
+     - +0.615 (placement), +0.593 (tree), +0.480 (global routing), +0.330 (sign-off)
+     - 0.0 at every stage
+     - +0.081 (fast)
+     - 0
+     - 0 (router), 0 antenna violations
+     - 48,217 (placement)
+     - 812,267 (placement); 863,272 (sign-off)
+     - 47.9% (placement), 49.6% (final)
    * - 38
      - 070d90a
      - 6
@@ -499,7 +511,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``43_record.rst`` (with ``43_manifest.txt``), ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).
