@@ -1010,12 +1010,24 @@ different nets 0.23 um apart on Via1 to Via4, 10 nm over the kit's spacing,
 because the kit's LVS reading merges cuts at exactly 0.22 um into one
 contact.
 
+The clock ECO stage comes between detailed routing and the ECO rounds. It
+reads the routed database with the flow's slow and fast extraction, and
+hangs each clock gate whose registers arrive over 0.15 ns after the mean of
+``core_clk`` one level higher, on the net that drives its own driver or on
+the output net of the nearest buffer of the same parent, with at most one
+moved gate and 8 loads on any net. It puts a delay cell at each hold miss
+on the old wires, reroutes the touched nets, repairs their antennas once,
+and stops on any router or antenna violation that remains. Its database is
+extracted again, and ``make stage_wns`` holds that extraction to the routed
+database's setup and to hold of at least 0.
+
 The ECO stage works in two rounds with the flow's extraction between them.
 Each round repairs setup by resizing cells only, which leaves every
 extracted wire valid, gives the driver of each slew or capacitance miss, of
 each SRAM input over 0.535 ns and of each clock pin over 0.18 ns at the slow
 corner the next larger cell of its kind, splits the leaf net of a tree
-buffer that has none, and repairs hold. It then reroutes what it changed and
+buffer that has none, gives a slow clock pin on a branch net or a one-sink
+leaf a buffer of its own beside it, and repairs hold. It then reroutes what it changed and
 gives the nets that the reroute leaves over the antenna ratio a diode, in up
 to two rounds. The incremental global route may end with global-route
 overflow up to 4 tracks over all cells, which the detailed router takes as a

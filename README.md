@@ -141,6 +141,13 @@ which run 38 ran: between the two, only the target checks of `stage_wns`,
 `clock_skew` and `power_breakdown`, the run records and the clock ECO
 trial, which is not a stage of the flow, were added.
 
+Release 1.2's commit follows run 44 with its records. Its flow library
+(1.2), RTL and sign-off configuration, the record included, are those of
+commit 323b4ee, which run 44 ran. Run 43, from which `make record` wrote
+that record, ran commit f97a16c, whose flow 323b4ee keeps but for the flow
+library's version file, which enters no stage output, and the spare cell
+unit of `make power_breakdown`.
+
 A clone carries branch `main` and no tags. `make tags` creates them from
 the table: an annotated `v<release>` on the release commit and
 `flow-<flow library>` on the flow commit. It checks every commit first, so
@@ -148,11 +155,11 @@ a commit that the clone lacks fails the command before any tag is made. A
 tag already on the same commit is kept, and one on another commit fails.
 
 The flow library's version is in `flow/lib/VERSION`, and every stage log
-prints it (`flow: library 1.1`). `make signoff` leaves
+prints it (`flow: library 1.2`). `make signoff` leaves
 `build/trg/run_manifest.txt` with the commit, the tool versions, the kit,
 the host and the hash of every stage output, and each run record carries
 it. Runs 28 and 29 came before the manifest, and the manifests of runs 31,
-34, 35, 37, 38 and 40 are kept in `runs/`.
+34, 35, 37, 38, 40, 43 and 44 are kept in `runs/`.
 
 ## Layout of the repository
 
