@@ -576,6 +576,13 @@ output again equals run 38's, the GDS and SPEF without their dates
 (``runs/40_manifest.txt``). Release 1.0's flow did not repeat across
 machines, and release 1.1's does.
 
+Run 44, release 1.2's release run, repeated run 43, from which ``make
+record`` wrote release 1.2's record. It built commit 323b4ee from a clean
+clone at the flow's 8 threads, and every stage output equals run 43's, the
+GDS and SPEF without their dates (``runs/43_manifest.txt`` and
+``runs/44_manifest.txt``). A metal-only ECO on release 1.2 starts from a
+rebuild that equals these manifests.
+
 Metal-only ECOs
 ---------------
 

@@ -795,8 +795,9 @@ tree, the ``core_clk`` skew on the final database is 0.358 ns at the slow
 corner, 0.230 ns typical and 0.153 ns fast, with a mean insertion delay of
 1.551 ns. The clock network draws 23.37 mW of the 33.19 mW on the sustained
 workload (22.10 of 32.02 mW in release 1.1), because the spare flops are
-clocked on every cycle, unlike the register file's gated bytes, and 1.08 mW
-is drawn at their clock pins. The spare cells leak 1.91 uW.
+clocked on every cycle, unlike the register file's gated bytes, and about
+1 mW is drawn at their clock pins (0.97 to 1.08 mW). The spare cells leak
+about 1.9 uW.
 
 Power grid
 ----------

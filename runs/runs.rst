@@ -463,6 +463,18 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 48,217 (placement)
      - 812,267 (placement); 863,272 (sign-off)
      - 47.9% (placement), 49.6% (final)
+   * - 44
+     - 070d90a
+     - 6
+     - release 1.2's release run: make signoff from a clean clone of 323b4ee at 8 threads; SIGNOFF PASS with the lock and record checks judging (30 passed, record 19 of 19); every stage output equal to run 43's (GDS and SPEF without their dates)
+     - as run 43
+     - 0.0 at every stage
+     - as run 43
+     - as run 43
+     - as run 43
+     - 48,217 (placement)
+     - 812,267 (placement); 863,272 (sign-off)
+     - 47.9% (placement), 49.6% (final)
    * - 38
      - 070d90a
      - 6
@@ -511,7 +523,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``43_record.rst`` (with ``43_manifest.txt``), ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``43_record.rst`` (with ``43_manifest.txt``), ``44_release.rst`` (with ``44_manifest.txt``), ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).

@@ -40,7 +40,10 @@ are open.
   still missed, and `signoff/pending` gives the figures and the cause.
 - Release 1.2's release run, run 44, is `make signoff` from a clean clone
   of its flow commit at the flow's 8 threads, judged against the record
-  that `make record` wrote from run 43.
+  that `make record` wrote from run 43. It ended in `SIGNOFF PASS`, 30
+  passed, with the lock and record checks judging, and every stage output
+  equals run 43's (the GDS and SPEF without their dates). Every project
+  check passes except `clock_skew` and `rc_correlation`.
 - The RC correlation check fails: 25.3% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
   90% (run 43; 26.3% in release 1.1). It stays listed in
@@ -82,7 +85,7 @@ records.
 | Current density | the kit's DC limits, slow corner | 30.2% of the limit at worst (Metal1) | 31.1% (Metal1) | met |
 | RC correlation | 90% of nets over 100 um within 10% | 25.3% | 26.3% | not met |
 | DRC, main rules | no marker | 0 | 0 | met |
-| DRC, extra rules (run apart) | no marker | EXTRA_DRC | 0 markers, 862 rules, on run 40's own GDS | EXTRA_STATUS |
+| DRC, extra rules (run apart) | no marker | 0 markers, 862 rules, on run 43's GDS, which equals run 44's without its date | 0 markers, 862 rules, on run 40's own GDS | met, not on run 44's own file |
 | LVS | clean | clean | clean | met |
 | Antennas | no violation | 0 nets | 0 nets | met |
 | Line coverage | at least 90% | 98.9% | 98.9% | met |
@@ -93,7 +96,7 @@ records.
 | Spare mix, each cluster | NAND2, NOR2, inverter, AOI21, XNOR2, MUX2, 300 um buffer, hold delay cell, diode, scan flop with reset, ties | `sg13g2_nand2_1`, `nor2_1`, `inv_1`, `a21oi_1`, `xnor2_1`, `mux2_1`, `buf_8`, `dlygate4sd3_1`, `antennanp`, `sdfrbpq_1`, two `tielo` | none | met |
 | Spare logic cells | 2% to 3% of the logic cells | 1,089 (2.9% of 37,409) | none | met |
 | Spare spread | every row within 100 um of a cluster, capture strips aside | 97.9 um at worst | none | met |
-| Spare area and leakage | reported | 1,452 cells, 22,393 um2, 1.91 uW | none | reported |
+| Spare area and leakage | reported | 1,452 cells, 22,393 um2, 1.8 to 1.9 uW (see below) | none | reported |
 | Spare cells, `make spare_cells` | count, mix, ties, open outputs, live flops on the trees and chains, unmoved | pass | none | met |
 
 The project's own targets (the tree's margin, sign-off setup, the flow's
@@ -102,8 +105,10 @@ and power) are judged by `make stage_wns`, `make clock_skew` and
 `make power_breakdown` with the values at the head of their Makefile rules,
 and the spare cells by `make spare_cells`. Power breaks down as 23.37 mW in
 the clock network, 4.77 mW in registers, 4.91 mW in combinational logic,
-0.04 mW in the SRAMs and 0.06 mW of leakage. The spare flops take 1.08 mW
-at their clock pins, since they run on every cycle.
+0.04 mW in the SRAMs and 0.06 mW of leakage. The spare flops take about
+1 mW at their clock pins, since they run on every cycle. That figure, from
+`make power_breakdown`'s spare unit, read 0.97 and 1.08 mW on the equal
+databases of runs 43 and 44, and the cause of the difference was not found.
 
 ## Closed and open
 
