@@ -131,6 +131,7 @@ Every release is a row of `releases.csv`, with the full commit hashes:
 | --- | --- | --- | --- | --- | --- | --- |
 | 1.0 | 765dbf8 | 1.0 | 2347995 | 29 | SIGNOFF PASS on its own machine; not signed off | rc_correlation: 24.2% of nets within 10% against 90% (run 28); a rebuild on another machine of the same kind failed the record check |
 | 1.1 | bf549ce | 1.1 | 230f9b6 | 40 | SIGNOFF PASS; not signed off | core_clk_skew: 0.396 ns of skew against 0.35 ns (run 40); rc_correlation: 26.3% of nets within 10% against 90% (run 40) |
+| 1.2 | 99fd6b0 | 1.2 | 323b4ee | 44 | SIGNOFF PASS; not signed off | core_clk_skew: 0.358 ns of skew against 0.35 ns (run 44); rc_correlation: 25.3% of nets within 10% against 90% (run 44) |
 
 Release 1.0 is commit 765dbf8, which follows run 29's record with the
 design review's closing rows. Its flow library, RTL and sign-off
@@ -146,7 +147,7 @@ which run 38 ran: between the two, only the target checks of `stage_wns`,
 `clock_skew` and `power_breakdown`, the run records and the clock ECO
 trial, which is not a stage of the flow, were added.
 
-Release 1.2's commit follows run 44 with its records. Its flow library
+Release 1.2 is commit 99fd6b0, which follows run 44 with its records. Its flow library
 (1.2), RTL and sign-off configuration, the record included, are those of
 commit 323b4ee, which run 44 ran. Run 43, from which `make record` wrote
 that record, ran commit f97a16c, whose flow 323b4ee keeps but for the flow
