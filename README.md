@@ -46,11 +46,12 @@ are open.
   check passes except `clock_skew` and `rc_correlation`.
 - The RC correlation check fails: 25.3% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
-  90% (run 43; 26.3% in release 1.1). It stays listed in
+  90% (runs 43 and 44; 26.3% in release 1.1). It stays listed in
   `signoff/pending`.
 - Release 1.0 does not repeat on another host (runs 30 and 31), because
   its floorplan ordered registers by their memory addresses. Releases 1.1
-  and 1.2 order them by name and repeat.
+  and 1.2 order them by name. Release 1.1 repeated on two machines (runs
+  38 and 40), and release 1.2 repeated on one (runs 43 and 44).
 
 Every release 1.2 figure below comes from run 44, the release run, and
 run 43 gave the same figures. The report lines are quoted in the run
