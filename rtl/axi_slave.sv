@@ -3,8 +3,7 @@
 module axi_slave (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        core_clk,
-  input  logic        core_rst_n,
+  input  logic        core_rst_n_first,
   input  logic        core_rst_n_sync,
 
   // AXI4-Lite
@@ -54,23 +53,16 @@ module axi_slave (
   logic [15:2] request_addr;
   logic        can_accept;
   logic        response_taken;
-  logic        core_reset_meta;
   logic        core_in_reset;
   logic        core_running;
 
-  // Synchronize the core reset pin a second time, with the first stage on
-  // core_clk and the second on axi_clk. The second stage is set at the
-  // axi_clk edge at which the core domain's own synchronizer asserts its
-  // reset, or one core_clk edge later, so it can drop the ready outputs in a
-  // cycle that starts with the core domain in reset. The first stage holds
-  // the inverted pin, so that synthesis does not merge it with the core
-  // synchronizer's own first stage, which must feed nothing but its second.
-  always_ff @(posedge core_clk) begin
-    core_reset_meta <= !core_rst_n;
-  end
-
+  // Sample the core synchronizer's first stage at each axi_clk edge. The
+  // core domain takes the same flop's value at that edge, so the ready
+  // outputs are low in every cycle that starts with the core domain in
+  // reset. A second sampler of the pin could take a fall one edge later than
+  // the synchronizer and leave the readies high in such a cycle.
   always_ff @(posedge clk) begin
-    core_in_reset <= core_reset_meta;
+    core_in_reset <= !core_rst_n_first;
   end
 
   assign core_running = !core_in_reset;

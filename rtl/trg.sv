@@ -51,6 +51,7 @@ module trg
 
   // synchronized resets
   logic core_rst_n_sync;
+  logic core_rst_n_first;
   logic axi_rst_n_sync;
   logic trace_rst_n_sync;
 
@@ -127,24 +128,27 @@ module trg
 
   // reset synchronizers
   reset_sync u_core_reset (
-    .clk       (core_clk),
-    .rst_n_in  (core_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n_sync)
+    .clk         (core_clk),
+    .rst_n_in    (core_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_first (core_rst_n_first),
+    .rst_n_out   (core_rst_n_sync)
   );
 
   reset_sync u_axi_reset (
-    .clk       (axi_clk),
-    .rst_n_in  (axi_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (axi_rst_n_sync)
+    .clk         (axi_clk),
+    .rst_n_in    (axi_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_first (),
+    .rst_n_out   (axi_rst_n_sync)
   );
 
   reset_sync u_trace_reset (
-    .clk       (trace_clk),
-    .rst_n_in  (trace_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (trace_rst_n_sync)
+    .clk         (trace_clk),
+    .rst_n_in    (trace_rst_n),
+    .test_mode   (test_mode),
+    .rst_n_first (),
+    .rst_n_out   (trace_rst_n_sync)
   );
 
   // lanes
@@ -300,39 +304,38 @@ module trg
 
   // AXI4-Lite slave
   axi_slave u_axi_slave (
-    .clk             (axi_clk),
-    .rst_n           (axi_rst_n_sync),
-    .core_clk        (core_clk),
-    .core_rst_n      (core_rst_n),
-    .core_rst_n_sync (core_rst_n_sync),
-    .s_axi_awaddr    (s_axi_awaddr),
-    .s_axi_awprot    (s_axi_awprot),
-    .s_axi_awvalid   (s_axi_awvalid),
-    .s_axi_awready   (s_axi_awready),
-    .s_axi_wdata     (s_axi_wdata),
-    .s_axi_wstrb     (s_axi_wstrb),
-    .s_axi_wvalid    (s_axi_wvalid),
-    .s_axi_wready    (s_axi_wready),
-    .s_axi_bresp     (s_axi_bresp),
-    .s_axi_bvalid    (s_axi_bvalid),
-    .s_axi_bready    (s_axi_bready),
-    .s_axi_araddr    (s_axi_araddr),
-    .s_axi_arprot    (s_axi_arprot),
-    .s_axi_arvalid   (s_axi_arvalid),
-    .s_axi_arready   (s_axi_arready),
-    .s_axi_rdata     (s_axi_rdata),
-    .s_axi_rresp     (s_axi_rresp),
-    .s_axi_rvalid    (s_axi_rvalid),
-    .s_axi_rready    (s_axi_rready),
-    .req_valid       (req_valid),
-    .req_write       (req_write),
-    .req_addr        (req_addr),
-    .req_wdata       (req_wdata),
-    .req_wstrb       (req_wstrb),
-    .resp_done       (resp_done),
-    .resp_error      (resp_error),
-    .resp_rdata      (resp_rdata),
-    .core_idle       (core_idle)
+    .clk              (axi_clk),
+    .rst_n            (axi_rst_n_sync),
+    .core_rst_n_first (core_rst_n_first),
+    .core_rst_n_sync  (core_rst_n_sync),
+    .s_axi_awaddr     (s_axi_awaddr),
+    .s_axi_awprot     (s_axi_awprot),
+    .s_axi_awvalid    (s_axi_awvalid),
+    .s_axi_awready    (s_axi_awready),
+    .s_axi_wdata      (s_axi_wdata),
+    .s_axi_wstrb      (s_axi_wstrb),
+    .s_axi_wvalid     (s_axi_wvalid),
+    .s_axi_wready     (s_axi_wready),
+    .s_axi_bresp      (s_axi_bresp),
+    .s_axi_bvalid     (s_axi_bvalid),
+    .s_axi_bready     (s_axi_bready),
+    .s_axi_araddr     (s_axi_araddr),
+    .s_axi_arprot     (s_axi_arprot),
+    .s_axi_arvalid    (s_axi_arvalid),
+    .s_axi_arready    (s_axi_arready),
+    .s_axi_rdata      (s_axi_rdata),
+    .s_axi_rresp      (s_axi_rresp),
+    .s_axi_rvalid     (s_axi_rvalid),
+    .s_axi_rready     (s_axi_rready),
+    .req_valid        (req_valid),
+    .req_write        (req_write),
+    .req_addr         (req_addr),
+    .req_wdata        (req_wdata),
+    .req_wstrb        (req_wstrb),
+    .resp_done        (resp_done),
+    .resp_error       (resp_error),
+    .resp_rdata       (resp_rdata),
+    .core_idle        (core_idle)
   );
 
   // capture bus

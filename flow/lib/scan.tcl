@@ -68,17 +68,18 @@ proc scan_data_port {net} {
   return ""
 }
 
-# Return the flop that the net drives through its data pin, if it is the only load.
-proc scan_only_flop_load {net} {
-  set loads {}
+# Return the one flop on the clock port that the net drives through its data
+# pin, or nothing when there are none or several.
+proc scan_second_stage {net port} {
+  set seconds {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"
+        && [scan_clock_port [[$iterm getInst] findITerm CLK]] eq $port} {
+      lappend seconds [$iterm getInst]
     }
   }
-  if {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] ne "NULL"
-      && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
-    return [[lindex $loads 0] getInst]
+  if {[llength $seconds] == 1} {
+    return [lindex $seconds 0]
   }
   return ""
 }
@@ -116,7 +117,8 @@ proc scan_order {units band} {
 # Stitch the chains by location. chains is a list of {clock_port count}:
 # the flops of each clock are cut into that many chains by x, and chain
 # numbers follow the list. A synchronizer's first stage is always followed
-# by its second, so that no chain ends on it or leaves it with two loads.
+# by its second on the same clock, so that no chain ends on it and the chain
+# adds no load to it.
 proc scan_stitch {chains first_stage_ports} {
   set top [ord::get_db_block]
   set dbu [$top getDbUnitsPerMicron]
@@ -124,7 +126,6 @@ proc scan_stitch {chains first_stage_ports} {
   # group the flops by clock and pair the synchronizer stages
   array set units {}
   set paired {}
-  set inside {}
   foreach inst [$top getInsts] {
     set scan_in [$inst findITerm SCD]
     if {$scan_in eq "NULL"} {
@@ -134,17 +135,10 @@ proc scan_stitch {chains first_stage_ports} {
     if {$from_port ni $first_stage_ports} {
       continue
     }
-    set second [scan_only_flop_load [[$inst findITerm Q] getNet]]
-    if {$second eq "" || [$second findITerm SCD] eq "NULL"} {
-      error "scan: synchronizer [$inst getName] has no single second stage"
-    }
-
-    # A second stage on another clock goes in its own clock's chain, and
-    # the first stage is kept from the end of its chain instead.
     set port [scan_clock_port [$inst findITerm CLK]]
-    if {[scan_clock_port [$second findITerm CLK]] ne $port} {
-      lappend inside $inst
-      continue
+    set second [scan_second_stage [[$inst findITerm Q] getNet] $port]
+    if {$second eq "" || [$second findITerm SCD] eq "NULL"} {
+      error "scan: synchronizer [$inst getName] has no single second stage on $port"
     }
     lappend paired [$inst getName] [$second getName]
     lassign [$second getLocation] x y
@@ -174,9 +168,6 @@ proc scan_stitch {chains first_stage_ports} {
       # Snake through bands 20 um (about five rows) high, so that
       # consecutive flops of a chain stay close in y as well.
       set flops [scan_order $column 20.0]
-      if {[lindex $flops end] in $inside} {
-        set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
-      }
       scan_connect_chain $top $chain $flops
       puts "scan: chain $chain on $port, [llength $flops] flops"
       incr total [llength $flops]
