@@ -278,7 +278,18 @@ bench-ci:
 early-ci: $(BUILD)/3_1_global_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_1_global_place.odb
 
-ci: bench-ci flow-ci early-ci spare_cells_selftest
+ci: bench-ci flow-ci early-ci spare_cells_selftest reset_view reset_view_selftest
+
+# AXI ready outputs around a core or AXI reset at every phase, with each
+# sampler of the reset pin taking it one edge late in turn
+.PHONY: reset_view reset_view_selftest
+reset_view:
+	$(PYTHON) scripts/reset_view.py
+
+# The same check must fail on a copy of the RTL with a second core reset
+# sampler in the AXI slave and pass on the real RTL.
+reset_view_selftest:
+	$(PYTHON) scripts/reset_view.py --selftest tests/cases/reset_view_second_sampler.patch
 
 # the project's own checks, after a sign-off run
 SIGNOFF_OUT := build/signoff/$(DESIGN)

@@ -203,9 +203,15 @@ make ci
 
 It runs `signoff run signoff/trg.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement with its checks,
-`signoff run signoff/trg.toml --early` on the placed database, and the
+`signoff run signoff/trg.toml --early` on the placed database, the
 spare cell check on its committed good and bad cases
-(`make spare_cells_selftest`).
+(`make spare_cells_selftest`), and the reset view check (`make reset_view`).
+That check finds every flip-flop that samples a reset pin, requires exactly
+one per pin, and simulates core and AXI resets at 16 phases under write and
+read traffic with each sampler taking the pin one edge late in turn. The AXI
+ready outputs must be low in every `axi_clk` cycle that starts with either
+domain in reset. `make reset_view_selftest` runs it on a copy of the RTL with
+a second core reset sampler in the AXI slave, where it must fail.
 
 `make STAGE` builds the flow up to a stage (`synth`, `floorplan`,
 `global_place`, `place`, `cts`, `global_route`, `route`, `clock_eco`,
