@@ -151,13 +151,17 @@ too.
        were registered, and it completed with the core domain already in
        reset (answered with SLVERR)
      - serious
-     - The AXI slave synchronizes ``core_rst_n`` a second time (first stage
-       on ``core_clk``, second on ``axi_clk``) and gates the ready outputs
-       with it, so they are low in every cycle that starts with the core
-       domain in reset. Only a reset that acts at the middle ``core_clk``
-       edge of an ``axi_clk`` cycle still completes a transfer at the next
-       edge, answered with SLVERR, as Interface, Resets states
-     - ``core_reset`` (a bank write and a bank read in each phase), run 28
+     - The AXI slave gates the ready outputs with a stage on ``axi_clk``
+       that samples the core synchronizer's first stage, the only flop that
+       samples ``core_rst_n``, so they are low in every cycle that starts
+       with the core domain in reset wherever the pin's fall meets the
+       clock. Only a reset that acts at the middle ``core_clk`` edge of an
+       ``axi_clk`` cycle still completes a transfer at the next edge,
+       answered with SLVERR, as Interface, Resets states
+     - ``core_reset`` (a bank write and a bank read in each phase), run 28;
+       ``make reset_view`` (each flop that samples a reset pin one edge
+       late, in each phase of a write and of a read) and the reset rows of
+       ``make final_floorplan``, run 45
    * - C2
      - The receive throughput figure was summed from the lanes' symbol
        counters, which count every cycle out of reset, so it read 8.0 with

@@ -189,6 +189,15 @@ three cycles of that clock, so that both flops see the reset whatever the
 first one resolves to. Until a domain's clock has run with its reset low, the
 state of that domain is undefined.
 
+Each pin is sampled by exactly one flip-flop, the first stage of its
+synchronizer. The first stage of the core synchronizer also feeds the AXI
+slave's stage on ``axi_clk``, which gates the AXI ready outputs, so both
+views of a core reset come from one sample of the pin. That flop takes the
+first stage at least one ``core_clk`` period after it, the same resolution
+time as the second stage's. A clock-domain crossing check that allows a
+first stage only one load reports this flop. The block's sign-off reports
+it too, as listed in the README's open items.
+
 The resets can be asserted and released alone and in any order, and none
 needs another to be asserted with it. At power-up, assert all three with
 their clocks running, and release them in any order. The table gives what

@@ -534,8 +534,9 @@ before a core reset acts and not yet answered is answered with SLVERR, and a
 response already on the B or R channel keeps its value. A write that a core
 reset answers with SLVERR can set ``s_axi_rdata`` to 0.
 
-The AXI slave sees a core reset through a synchronizer of its own, with the
-first stage on ``core_clk`` and the second on ``axi_clk``, so that every path
+The AXI slave samples the first stage of the core synchronizer at each
+``axi_clk`` edge, where the second stage takes the same flop, so its view
+of a core reset agrees with the core domain's at every edge, and every path
 into its ready outputs is timed within ``axi_clk``. When a core reset acts at
 the ``core_clk`` edge in the middle of an ``axi_clk`` cycle, the ready outputs
 therefore fall at the next ``axi_clk`` edge, and a transfer that completes at

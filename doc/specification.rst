@@ -562,10 +562,13 @@ change that reaches the other domain is a path that sign-off times with the
 capture registers, have none, and every control register has one.
 
 Each side of the crossing also sees the other domain's synchronized reset as a
-timed signal. The AXI slave also synchronizes ``core_rst_n`` through a
-second pair of flops, the first on ``core_clk`` and the second on
-``axi_clk``, and holds its ready outputs low in every ``axi_clk`` cycle that
-starts with the core domain in reset. It answers a request accepted before a
+timed signal. The AXI slave samples the core synchronizer's first stage on
+``axi_clk`` and holds its ready outputs low in every ``axi_clk`` cycle that
+starts with the core domain in reset. Each reset pin is sampled by exactly
+one flip-flop, so the slave's view of a core reset and the core domain's
+come from one sample of the pin and agree at every edge. The core
+synchronizer's first stage therefore feeds two flops, its second stage and
+the slave's stage on the related ``axi_clk``, and nothing else. It answers a request accepted before a
 core reset with SLVERR. On the synchronized AXI reset the register file drops a pending
 request and any read data held for the host. A write that the core domain has
 already begun, which for a bank write means handed to its reply lane, is
@@ -968,19 +971,17 @@ RTL freeze
 ----------
 
 The RTL was frozen at commit b7afaa5, which set C to 6, after the first
-full pass through routing. Two changes have been made since. At commit
-fa7a3db the register selects and byte writes are registered with the staged
-request, because the sign-off of run 09's routed database missed setup by
-1.96 ns on the select decode into the clock-gate enables. At commit b387b59
-the AXI slave synchronizes ``core_rst_n`` a second time, with the first stage
-on ``core_clk`` and the second on ``axi_clk``, and gates its ready outputs
-with it, because a transfer offered in the ``axi_clk`` cycle that started at
-the edge where the core reset asserted was accepted with the core domain in
-reset. Commit 070d90a holds the pin inverted in that first stage, so that
-synthesis cannot merge it with the core synchronizer's own first stage. The
-outline and the floorplan do not change with either. An RTL
-change needs a reason from a report, a review or a failing test, and its
-commit message gives that reason.
+full pass through routing. Since then the RTL differs from the frozen one in
+two places. At commit fa7a3db the register selects and byte writes are
+registered with the staged request, because the sign-off of run 09's routed
+database missed setup by 1.96 ns on the select decode into the clock-gate
+enables. From commit a2ef22f the AXI slave gates its ready outputs with a
+stage on ``axi_clk`` that samples the core synchronizer's first stage,
+because a transfer offered in an ``axi_clk`` cycle that starts with the core
+domain in reset must wait until the reset ends. The outline and the
+floorplan do not change with either. An RTL change needs a reason from a
+report, a review or a failing test, and its commit message gives that
+reason.
 
 Implementation
 --------------

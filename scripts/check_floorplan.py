@@ -17,6 +17,7 @@ PORT_DISTANCE_LIMIT = 100.0
 CAPTURE_STRIP = 50.0
 CHAINS = {"core_clk": 8, "axi_clk": 1, "trace_clk": 1}
 SYNC_FIRST_STAGE_PORTS = {"core_rst_n", "axi_rst_n", "trace_rst_n"}
+RELATED_CLOCKS = [{"core_clk", "axi_clk"}]
 PIN_LAYERS = {"Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"}
 SUPPLY_PIN_LAYER = "TopMetal1"
 STATIC_PORTS = {"test_mode", "scan_en", "core_clk", "axi_clk", "trace_clk"}
@@ -389,6 +390,63 @@ for net in block.getNets():
             if layer is not None and layer.getName() == "TopMetal2":
                 signal_top += 1
 check("signal layers", signal_top == 0, f"({signal_top} signal segments on TopMetal2)")
+
+# Each reset pin is sampled by one flop. That first stage feeds its second
+# stage on the same clock and may also feed flops of a related clock, but no
+# logic, so every view of the reset comes from one sample of the pin.
+def pass_through(inst):
+    name = inst.getMaster().getName()
+    return "_buf_" in name or "_inv_" in name or "dlygate" in name
+
+
+def data_loads(net):
+    """The pins that a net reaches through buffers, inverters and delay cells."""
+    loads, seen, pending = [], set(), [net]
+    while pending:
+        current = pending.pop()
+        if current is None or current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        for iterm in current.getITerms():
+            if iterm.getSigType() != "SIGNAL" or not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            outputs = [t for t in inst.getITerms() if t.getSigType() == "SIGNAL" and t.isOutputSignal()]
+            if not outputs:
+                continue
+            if pass_through(inst):
+                pending += [t.getNet() for t in outputs]
+            else:
+                loads.append(iterm)
+    return loads
+
+
+for pin in sorted(SYNC_FIRST_STAGE_PORTS):
+    bterm = block.findBTerm(pin)
+    if bterm is None or bterm.getNet() is None:
+        check(f"reset {pin}", False, "(no port or no net)")
+        continue
+    samplers = [t.getInst() for t in data_loads(bterm.getNet())
+                if is_flop(t.getInst()) and t.getMTerm().getName() == "D"]
+    if len(samplers) != 1:
+        check(f"reset {pin}", False, f"(sampled by {len(samplers)} flops: {', '.join(sorted(i.getName() for i in samplers))})")
+        continue
+    first = samplers[0]
+    own_clock = clock_port(first.findITerm("CLK"))
+    loads = [(t.getInst(), t.getMTerm().getName()) for t in data_loads(first.findITerm("Q").getNet())]
+    seconds = [inst for inst, term in loads
+               if is_flop(inst) and term == "D" and clock_port(inst.findITerm("CLK")) == own_clock]
+    related = [inst for inst, term in loads
+               if is_flop(inst) and term == "D" and inst not in seconds
+               and {own_clock, clock_port(inst.findITerm("CLK"))} in RELATED_CLOCKS]
+    # the scan chain may enter the second stage only
+    stray = [f"{inst.getName()}/{term}" for inst, term in loads
+             if inst not in seconds + related and not (term == "SCD" and inst in seconds)]
+    views = ", ".join(f"{inst.getName()} on {clock_port(inst.findITerm('CLK'))}" for inst in seconds + related)
+    check(f"reset {pin}", len(seconds) == 1 and not stray,
+          f"(sampled by {first.getName()} on {own_clock}, which feeds {views or 'no flop'}"
+          f"{', and ' + ', '.join(stray) if stray else ''})")
+
 
 # no flop that reaches an SRAM input through logic has an asynchronous reset
 reset_driven = []
