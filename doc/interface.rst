@@ -260,7 +260,9 @@ START_LEVEL equal to the timer's level. A running timer counts one per cycle
 and stops at 0xFFFFFF. Its flag is 1 while the timer is enabled, running,
 and its elapsed count is at least its limit. ENABLE acts on the flag only,
 so a disabled timer still starts, counts and shows as running. Disarming the
-sequencer stops every timer, and the elapsed count keeps its last value. The
+sequencer stops every timer, and the elapsed count keeps its last value. At
+the edge where a disarm acts every timer stops without counting, and at the
+edge where an arm acts a running timer that does not restart counts. The
 flag stays up until the timer starts again or stops.
 
 Replies
@@ -297,7 +299,12 @@ cycle after ``s_axi_arvalid``. When a write and a read are both waiting in
 the same cycle, the write is served first. A write counts as waiting only
 when both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high. The next ready
 comes once the previous transaction has been answered and the core domain
-has finished it, so a register access takes about five ``axi_clk`` cycles.
+has finished it. A register access is answered at the second ``axi_clk``
+edge after its handshake and a bank access at the third, or at the fourth
+when it waits for a reply's read. A request that waits behind a response or
+through a reset counts as raised in the ``axi_clk`` cycle that starts with
+that response's handshake, or in the first one that starts with both domains
+out of reset.
 The read of an address that a write has just changed returns the new
 value. A write response leaves ``s_axi_rdata`` unchanged, so between read
 responses it holds the data of the last read, or 0 after an AXI reset.
@@ -322,14 +329,13 @@ responses it holds the data of the last read, or 0 after an AXI reset.
 Register writes honour ``s_axi_wstrb`` for each byte lane, and so do bank
 writes. A register write whose handshake completes at the ``axi_clk`` edge
 that is ``core_clk`` edge *n* is written at edge *n* + 2. The actions that a
-write starts (``LANE_CLEAR``, CLEAR of a counter, arming and disarming,
-clearing overrun bits) act one edge later, at *n* + 3, and only when the
-byte that holds the field is strobed. A comparator or condition that is
-evaluated in cycle *n* + 1 sees the old value, and from cycle *n* + 2 the
-new one. A register read whose handshake completes at edge *n* returns the
-register as it is in cycle *n* + 1. For a running count (``LANE_SYMBOLS``,
-``COUNTER_VALUE``, ``TIMER_VALUE``, ``TRIGGER_COUNT``) that is the count
-after edge *n* + 1.
+write starts (``LANE_CLEAR``, CLEAR of a counter, arming and disarming) act
+one edge later, at *n* + 3, and only when the byte that holds the field is
+strobed. A comparator or condition that is evaluated in cycle *n* + 1 sees
+the old value, and from cycle *n* + 2 the new one. A register read whose
+handshake completes at edge *n* returns the register as it is in cycle
+*n* + 1. For a running count (``LANE_SYMBOLS``, ``COUNTER_VALUE``,
+``TIMER_VALUE``, ``TRIGGER_COUNT``) that is the count after edge *n* + 1.
 
 A trigger that fires at edge *f* takes the level's ``LEVEL_REPLY`` and the
 lanes' ``SLOT_LENGTH`` entries as they are in cycle *f* - 1, the cycle in
@@ -346,13 +352,17 @@ Reply banks
 ~~~~~~~~~~~
 
 Lane *k*'s bank is at 0x4000 + 0x800 x k, word *w* at byte address
-0x4000 + 0x800 x k + 4w. A reply in progress has priority at the bank. A host
-access waits at most one cycle for a free bank cycle and never changes the
-bytes that a reply sends, except for words that the host writes before the
-reply reads them. A reply reads each word of its slot once, in the order of
-the bytes, so a word written before the reply reads it is sent new, and one
-written after is sent as it was. Either way the CRC in the frame is computed
-over the bytes that are sent. Bank contents are kept through every reset.
+0x4000 + 0x800 x k + 4w. A reply in progress has priority at the bank. A
+host access waits at most one cycle for a free bank cycle and never changes
+the bytes that a reply sends, except for words that the host writes before
+the reply reads them. A reply reads each word of its slot once, in the order
+of the bytes, so a word written before the reply reads it is sent new, and
+one written after is sent as it was. A reply whose trigger fires at edge *f*
+reads word *j* of its slot at edge *f* + 2 + 4\ *j*. A bank access whose
+handshake completes at edge *n* reaches the bank at edge *n* + 3, or at
+*n* + 4 when a reply reads that bank at *n* + 3. Either way the CRC in the
+frame is computed over the bytes that are sent. Bank contents are kept
+through every reset.
 
 Register map
 ~~~~~~~~~~~~
@@ -472,9 +482,13 @@ Every register resets to 0 on a core reset, unless stated.
      - code and disparity errors [15:0], wraps
 
 Profiles *i* of C and above read 0 and ignore writes. A lane counter counts
-every symbol cycle while the core domain is out of reset. A ``LANE_CLEAR`` in
-the same cycle as a count wins. The overrun bit is set by a trigger that
-reaches a busy lane. A set and a write of 1 in the same cycle leave it set.
+every symbol cycle while the core domain is out of reset. A ``LANE_CLEAR``
+in the same cycle as a count wins. ``LANE_SYMBOLS`` counts cycle *t* at edge
+*t* + 1, and ``LANE_GOOD``, ``LANE_BAD`` and ``LANE_ERRORS`` count the event
+of the symbol on ``rx_symbol`` in cycle *t* at edge *t* + 5. The overrun bit
+is set by a trigger that reaches a busy lane. A trigger that fires at edge
+*f* sets the bit at edge *f* + 2. A write of 1 whose handshake completes at
+edge *n* clears it at edge *n* + 2, and a set at that edge leaves it set.
 
 Changing a profile or condition
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -531,8 +545,12 @@ AXI domain in reset, and in every ``axi_clk`` cycle that starts at or after
 the ``core_clk`` edge at which a core reset acts. A transfer that is offered
 in such a cycle waits and is accepted after the reset. A transfer accepted
 before a core reset acts and not yet answered is answered with SLVERR, and a
-response already on the B or R channel keeps its value. A write that a core
-reset answers with SLVERR can set ``s_axi_rdata`` to 0.
+response already on the B or R channel keeps its value. A response raised at
+the ``axi_clk`` edge at which a core reset acts is not changed by it (OKAY,
+with its read data). A write that a core reset answers with SLVERR can set
+``s_axi_rdata`` to 0, and a read that a core reset answers with SLVERR
+returns 0. The receive lanes and the capture bus take the input of the cycle
+in which their reset ends.
 
 The AXI slave samples the first stage of the core synchronizer at each
 ``axi_clk`` edge, where the second stage takes the same flop, so its view
