@@ -107,7 +107,8 @@ that is used only in one stage can also be set in that stage's block file
      - global placement
      - none
      - ``core_rst_n axi_rst_n trace_rst_n``
-     - ports into synchronizers, whose first flop is never a chain's end
+     - ports into synchronizers, whose first flop is followed in its chain by
+       its one second stage on the same clock, so never ends a chain
    * - ``lane_pattern``
      - floorplan
      - ``\\?\[(\d+)\\?\]``
@@ -329,7 +330,7 @@ trial can run at another count with ``FLOW_THREADS=4 make STAGE``, which
 replaces ``block(threads)`` in every stage it runs.
 
 The library's version is in ``flow/lib/VERSION``, and every stage log
-prints it (``flow: library 1.2``). The file is an input of every stage, so
+prints it (``flow: library 1.3``). The file is an input of every stage, so
 raise the version with each change to the library, and a build with the new
 version reruns from synthesis. ``make manifest`` writes
 ``build/<block>/run_manifest.txt`` with the commit, the library version,
