@@ -5,15 +5,14 @@ trg is handed to chip integration as a hard block with its GDS, LEF, Liberty
 timing model, netlist, SPEF and constraints. These notes give what the chip
 must provide around it and how you use its views. Port and register
 behaviour is in Interface, and the budgets behind the figures below are
-derived in Specification. Every figure names its run. The figures describe
-release 1.1 and come from run 38, which is ``make signoff`` from a clean
-clone of commit 077fc8d at the flow's 8 threads. It ended in ``SIGNOFF
-PASS`` with every check judging, the lock and record checks included.
-Release 1.1's release run, run 40, built commit 230f9b6, which keeps that
-flow, on the machine that replaced run 38's, and every one of its stage
-outputs equals run 38's, so each figure below is run 40's as well. Only the
-comparison of release 1.0's rebuilds, at the end, keeps the runs of release
-1.0.
+derived in Specification. Every figure names its run. Figures that name
+run 46 describe release 1.3, the delivered views. Run 46 is ``make
+signoff`` from a clean clone of commit bee82fa at the flow's 8 threads,
+judged against the record of run 45, whose every stage output it equals.
+Its sign-off ended in ``SIGNOFF OPEN``, with only the crossings item of
+``core_rst_n`` open (see Resets). Figures that name run 38 or run 40
+describe release 1.1 and were not measured again, and the comparison of
+release 1.0's rebuilds, at the end, keeps the runs of release 1.0.
 
 Clocks
 ------
@@ -34,16 +33,16 @@ divider may be used, but the divider must not skip or add an edge while
 either domain is out of reset.
 
 Inside the block the ``axi_clk`` tree is delayed by a chain of one
-``sg13g2_dlygate4sd3_1`` and two ``sg13g2_buf_4`` (run 38), sized at the
+``sg13g2_dlygate4sd3_1`` and two ``sg13g2_buf_4`` (run 46), sized at the
 clock tree stage from the gap at the slow and fast corners, so that its mean
 insertion delay matches ``core_clk``'s. On the final database ``axi_clk``
-arrives on average 0.092 ns after ``core_clk`` at the slow corner, 0.032 ns
-at the typical and 0.007 ns at the fast corner (run 38). The slow figure is
-above the specification's 0.07 ns. Sign-off times the remaining difference
+arrives on average 0.005 ns before ``core_clk`` at the slow corner, 0.020 ns
+before at the typical and 0.020 ns before at the fast corner (run 46),
+within the specification's 0.07 ns. Sign-off times the remaining difference
 together with the window. ``make crossing_hold`` lists hold on every path
 between the two clocks with the window and sign-off's SPEF, 44 endpoints
 from ``core_clk`` to ``axi_clk`` and 781 in the other direction, and the
-worst is +0.189 ns at the fast corner (run 38).
+worst is +0.098 ns at the fast corner (run 46).
 
 .. list-table:: ``axi_clk`` phase at the block's pins
    :header-rows: 1
@@ -55,26 +54,26 @@ worst is +0.189 ns at the fast corner (run 38).
      - Run
    * - slow (1.08 V, 125 C)
      - ±0.15 ns
-     - 1.559
-     - 1.651
-     - run 38
+     - 1.553
+     - 1.548
+     - run 46
    * - typical (1.20 V, 25 C)
      - ±0.15 ns
-     - 0.994
-     - 1.025
-     - run 38
+     - 0.988
+     - 0.969
+     - run 46
    * - fast (1.32 V, -40 C)
      - ±0.15 ns
-     - 0.676
-     - 0.683
-     - run 38
+     - 0.672
+     - 0.652
+     - run 46
 
 The insertion delays and skews come from ``make clock_skew`` on the final
 database with sign-off's SPEF of the corner, over every register and SRAM
 clock pin of the clock, at all three corners. The script's means agree
 with sign-off's mean clock arrivals to 1 ps.
 
-.. list-table:: Clock insertion delay and skew on the final database, run 38
+.. list-table:: Clock insertion delay and skew on the final database, run 46
    :header-rows: 1
 
    * - Clock
@@ -84,70 +83,69 @@ with sign-off's mean clock arrivals to 1 ps.
      - Skew (ns)
    * - ``core_clk``
      - slow
-     - 1.559
-     - 1.408 to 1.804
-     - 0.396
+     - 1.553
+     - 1.363 to 1.743
+     - 0.380
    * - ``core_clk``
      - typical
-     - 0.994
-     - 0.889 to 1.143
-     - 0.254
+     - 0.988
+     - 0.863 to 1.124
+     - 0.261
    * - ``core_clk``
      - fast
-     - 0.676
-     - 0.603 to 0.766
-     - 0.163
+     - 0.672
+     - 0.587 to 0.772
+     - 0.185
    * - ``axi_clk``
      - slow
-     - 1.651
-     - 1.637 to 1.666
-     - 0.029
+     - 1.548
+     - 1.536 to 1.560
+     - 0.023
    * - ``axi_clk``
      - typical
-     - 1.025
-     - 1.017 to 1.035
+     - 0.969
+     - 0.960 to 0.978
      - 0.018
    * - ``axi_clk``
      - fast
-     - 0.683
-     - 0.678 to 0.690
-     - 0.012
+     - 0.652
+     - 0.645 to 0.660
+     - 0.015
    * - ``trace_clk``
      - slow
-     - 1.958
-     - 1.894 to 2.101
-     - 0.207
+     - 1.881
+     - 1.715 to 1.950
+     - 0.235
    * - ``trace_clk``
      - typical
-     - 1.210
-     - 1.170 to 1.306
-     - 0.136
+     - 1.171
+     - 1.074 to 1.216
+     - 0.142
    * - ``trace_clk``
      - fast
-     - 0.795
-     - 0.770 to 0.864
-     - 0.094
+     - 0.779
+     - 0.721 to 0.808
+     - 0.088
 
-``core_clk``'s skew at the slow corner, 0.396 ns, is above release 1.1's
-target of 0.35 ns (Specification, Clock trees), and that target is listed
-as open. The latest pins are the eight registers of the byte
-``cond_mask[1260]`` to ``[1267]``, behind one clock gate, at 1.80 ns,
-against 1.758 ns for the latest of the other pins. Sign-off timing holds
-at every corner with this skew (setup +0.316 ns at the slow corner, hold
-+0.074 ns at the fast corner, run 38).
+``core_clk``'s skew at the slow corner, 0.380 ns, is above the target of
+0.35 ns (Specification, Clock trees), and that target is listed as open.
+The latest pins are eight ``slot_length`` registers behind one clock gate,
+at 1.743 ns, and the earliest are the receive port registers of lane 0, at
+1.363 ns. Sign-off timing holds at every corner with this skew (setup
++0.317 ns at the slow corner, hold +0.079 ns at the fast corner, run 46).
 
 Sign-off's largest skew between the port registers of one clock, at the
-slow corner in ``func``, is 0.136 ns for ``core_clk`` over 160 port
-registers, 0.015 ns for ``axi_clk`` over 92 and 0.064 ns for ``trace_clk``
-over 258. In ``shift`` it is 0.143 ns for ``trace_clk``, whose two port
-registers there are the ends of chain 9 (run 38).
+slow corner in ``func``, is 0.190 ns for ``core_clk`` over 160 port
+registers, 0.012 ns for ``axi_clk`` over 92 and 0.096 ns for ``trace_clk``
+over 258. In ``shift`` it is 0.166 ns for ``trace_clk``, whose two port
+registers there are the ends of chain 9 (run 46).
 
 Most of the planned ``core_clk`` tree's growth in skew comes after global
 routing. The table gives its skew at the clock tree stage (placement
 parasitics), at global routing (global-route parasitics) and on the final
 database (sign-off's SPEF).
 
-.. list-table:: ``core_clk`` skew by stage, run 38
+.. list-table:: ``core_clk`` skew by stage, run 46
    :header-rows: 1
 
    * - Stage
@@ -155,21 +153,22 @@ database (sign-off's SPEF).
      - Typical (ns)
      - Fast (ns)
    * - clock tree
-     - 0.261
-     - 0.166
-     - 0.107
+     - 0.229
+     - 0.146
+     - 0.090
    * - global routing
-     - 0.290
-     - 0.197
-     - 0.137
+     - 0.317
+     - 0.220
+     - 0.153
    * - final database
-     - 0.396
-     - 0.254
-     - 0.163
+     - 0.380
+     - 0.261
+     - 0.185
 
-At the slow corner the skew grows by 0.029 ns from the tree to global
-routing and by 0.106 ns from global routing to the final database, while the
-mean insertion delay moves from 1.561 to 1.625 and back to 1.559 ns.
+At the slow corner the skew grows by 0.088 ns from the tree to global
+routing and by 0.063 ns from global routing to the final database, the
+clock ECO stage included, while the mean insertion delay moves from 1.553
+to 1.627 and back to 1.553 ns.
 
 The AXI4-Lite ports are timed against ``axi_clk`` at the block's pin. The
 outside share of each period is 7.7 ns on AXI4-Lite, 3.4 ns on the receive
@@ -329,7 +328,7 @@ corner's supply voltage. Sign-off measures it at the slow corner, and
 database with sign-off's SPEF of the corner. The two agree within 0.2% at
 the slow corner.
 
-.. list-table:: Power and supply current, run 38
+.. list-table:: Power and supply current, run 46
    :header-rows: 1
 
    * - Corner
@@ -337,19 +336,19 @@ the slow corner.
      - Supply current (mA)
      - Source
    * - slow (1.08 V, 125 C)
-     - 32.02
-     - 29.65
-     - sign-off's power check (``make supply_current``: 31.99 mW, 29.62 mA)
+     - 33.62
+     - 31.13
+     - sign-off's power check (``make supply_current``: 33.59 mW, 31.10 mA)
    * - typical (1.20 V, 25 C)
-     - 38.93
-     - 32.44
+     - 40.90
+     - 34.08
      - ``make supply_current``, for information
    * - fast (1.32 V, -40 C)
-     - 47.17
-     - 35.74
+     - 49.57
+     - 37.55
      - ``make supply_current``, for information
 
-.. list-table:: Drop and current density at the slow corner, run 38
+.. list-table:: Drop and current density at the slow corner, run 46
    :header-rows: 1
 
    * - Figure
@@ -357,13 +356,13 @@ the slow corner.
      - Measured
    * - Static drop, VDD
      - 1% for the block (3% in all)
-     - 0.20% (2.18 mV)
+     - 0.15% (1.64 mV)
    * - Static drop, VSS
      - 1% for the block (3% in all)
-     - 0.25% (2.66 mV)
+     - 0.24% (2.59 mV)
    * - Current density, worst segment
      - the kit's DC limits
-     - 31.1% of the limit (a Metal1 rail on VSS)
+     - 28.3% of the limit (a Metal1 rail on VSS)
 
 The drop is sign-off's, and the current density comes from
 ``make current_density`` on the currents of sign-off's drop analysis.
@@ -392,8 +391,8 @@ diffusion area of its driver or diode (``ANTENNADIFFAREA``), and the block's
 routed wire on each layer (``ANTENNAPARTIALMETALAREA``). Inside the block
 the flow repairs cumulative antenna ratios to 10% under the kit's limits. A
 stricter copy of the kit's antenna deck, which does not count a driver joined
-only through a higher metal, marks no gate in the GDS of run 38 (31 rule
-categories, no marker), as in runs 26 and 28.
+only through a higher metal, marks no gate in the GDS of run 46 (31 rule
+categories, no marker), as in runs 26, 28 and 38.
 
 Scan
 ----
@@ -413,25 +412,25 @@ joins chains of different clocks must add one between them.
    * - 0 to 7
      - ``scan_in[7:0]``, ``scan_out[7:0]``
      - ``core_clk``
-     - 781 each, 782 in chain 3 and 774 in chain 7
-     - run 38
+     - 796 each, 797 in chain 3 and 789 in chain 7
+     - run 46
    * - 8
      - ``scan_in[8]``, ``scan_out[8]``
      - ``axi_clk``
      - 96
-     - run 38
+     - run 46
    * - 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``trace_clk``
      - 260
-     - run 38
+     - run 46
 
 Shift runs at 20 MHz on all three clocks with ``test_mode`` and ``scan_en``
 at 1, and the clock gates pass the clock while ``scan_en`` is 1. Hold the
 three reset pins high while shifting, because with ``test_mode`` at 1 each
 pin reaches its domain's flops directly. The scan shift simulation passes
 every chain of the final netlist with zeros and ones through every
-synchronizer flop (run 38).
+synchronizer flop (run 46).
 
 Capture, with ``test_mode`` at 1 and ``scan_en`` at 0, is timed by neither
 the ``func`` nor the ``shift`` constraints. In capture the reset pins drive
@@ -502,9 +501,9 @@ inside the arcs. They carry no arc for the block's internal paths, so the
 ``axi_clk`` window above is a condition that you meet and check at your
 clock pins, not one that the model checks. For flat timing, read the
 netlist with the SPEF of the corner and the block's SDC of the mode, which
-name only ports and leaf pins. The views of run 38 pass the check. Their
-Liberty models agree with the database within 0.06 ps on the 36 arcs
-compared at each corner, and the netlist holds the database's 65,409
+name only ports and leaf pins. The views of run 46 pass the check. Their
+Liberty models agree with the database within 0.07 ps on the 36 arcs
+compared at each corner, and the netlist holds the database's 67,033
 instances, its fill aside, with the decap cells kept for LVS.
 
 Rebuilding the block
@@ -585,11 +584,11 @@ output again equals run 38's, the GDS and SPEF without their dates
 (``runs/40_manifest.txt``). Release 1.0's flow did not repeat across
 machines, and release 1.1's does.
 
-Run 44, release 1.2's release run, repeated run 43, from which ``make
-record`` wrote release 1.2's record. It built commit 323b4ee from a clean
-clone at the flow's 8 threads, and every stage output equals run 43's, the
-GDS and SPEF without their dates (``runs/43_manifest.txt`` and
-``runs/44_manifest.txt``). A metal-only ECO on release 1.2 starts from a
+Run 46, release 1.3's release run, repeated run 45, from which ``make
+record`` wrote release 1.3's record. It built commit bee82fa from a clean
+clone at the flow's 8 threads, and every stage output equals run 45's, the
+GDS and SPEF without their dates (``runs/45_manifest.txt`` and
+``runs/46_manifest.txt``). A metal-only ECO on release 1.3 starts from a
 rebuild that equals these manifests.
 
 Metal-only ECOs

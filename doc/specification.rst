@@ -791,16 +791,16 @@ count and mix of every cluster, the ties and open outputs, the spare flops'
 clock, reset, scan enable and chain, their places against the floorplan,
 and the spread.
 
-As built in release 1.2 (run 43, and run 44 equal to it), the 121 clusters
+As built in release 1.3 (run 45, and run 46 equal to it), the 121 clusters
 hold 1,452 cells in 22,393 um2, and the utilization of the final database
-is 49.6% with them (49.0% in release 1.1). With the spare flops on the
-tree, the ``core_clk`` skew on the final database is 0.358 ns at the slow
-corner, 0.230 ns typical and 0.153 ns fast, with a mean insertion delay of
-1.551 ns. The clock network draws 23.37 mW of the 33.19 mW on the sustained
-workload (22.10 of 32.02 mW in release 1.1), because the spare flops are
-clocked on every cycle, unlike the register file's gated bytes, and about
-1 mW is drawn at their clock pins (0.97 to 1.08 mW). The spare cells leak
-about 1.9 uW.
+is 49.7% with them (49.0% in release 1.1, before the spares). With the
+spare flops on the tree, the ``core_clk`` skew on the final database is
+0.380 ns at the slow corner, 0.261 ns typical and 0.185 ns fast, with a
+mean insertion delay of 1.553 ns. The clock network draws 23.68 mW of the
+33.62 mW on the sustained workload (22.10 of 32.02 mW in release 1.1),
+because the spare flops are clocked on every cycle, unlike the register
+file's gated bytes, and about 1.1 mW is drawn at their clock pins (1.14 mW
+in runs 45 and 46). The spare cells leak about 1.9 uW.
 
 Power grid
 ----------

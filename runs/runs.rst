@@ -475,6 +475,30 @@ standard-cell area without the macros, whose 637,759 um2 come on top.
      - 48,217 (placement)
      - 812,267 (placement); 863,272 (sign-off)
      - 47.9% (placement), 49.6% (final)
+   * - 45
+     - a2ef22f
+     - 6
+     - the core reset pin sampled by one flop, the AXI slave's stage on the core synchronizer's first stage: make signoff from a clean clone of a2ef22f at 8 threads, then make record; SIGNOFF OPEN (28 passed, crossings open on its tool: row, record written); final core_clk skew 0.380 ns (slow)
+     - +0.601 (placement), +0.600 (tree), +0.501 (global routing), -0.248 (routed, extracted), +0.317 (sign-off)
+     - 0.0 but for the routed database (-0.3)
+     - +0.079 (fast)
+     - 0
+     - 0 (router), 0 antenna violations
+     - 48,505 (placement)
+     - 815,419 (placement); 868,586 (sign-off)
+     - 48.0% (placement), 49.7% (final)
+   * - 46
+     - a2ef22f
+     - 6
+     - release 1.3's release run: make signoff from a clean clone of bee82fa at 8 threads beside run 45, sign-off again from 674d88e with run 45's record; SIGNOFF OPEN (29 passed, record 19 of 19, crossings open on its tool: row); every stage output equal to run 45's (GDS and SPEF without their dates)
+     - as run 45
+     - as run 45
+     - as run 45
+     - as run 45
+     - as run 45
+     - as run 45
+     - as run 45
+     - as run 45
    * - 38
      - 070d90a
      - 6
@@ -523,7 +547,7 @@ Records: ``01_first_placement.rst``, ``02_gated_placement.rst``,
 ``25_antenna_margin.rst``, ``26_figures.rst``, ``27_rc_estimate.rst``,
 ``28_closure.rst``, ``29_release.rst``, ``30_rebuild.rst``,
 ``31_baseline.rst`` (with ``31_manifest.txt``), ``32_clock_plan.rst``
-(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``43_record.rst`` (with ``43_manifest.txt``), ``44_release.rst`` (with ``44_manifest.txt``), ``power_breakdown_run28.rst``,
+(runs 32 and 33), ``34_confirm.rst``, ``35_confirm.rst``, ``36_tap_balance.rst``, ``37_record.rst``, ``38_release.rst``, ``39_skew_eco.rst``, ``40_release.rst`` (with ``40_manifest.txt``), ``41_eco_sites.rst``, ``42_spares.rst``, ``43_record.rst`` (with ``43_manifest.txt``), ``44_release.rst`` (with ``44_manifest.txt``), ``45_core_reset.rst`` (with ``45_manifest.txt``), ``46_release.rst`` (with ``46_manifest.txt``), ``power_breakdown_run28.rst``,
 ``timing_correlation_run28.rst``,
 ``views.rst`` (the hand-off views on run 26's database) and
 ``flow_history.rst`` (how the flow's settings were reached).

@@ -13,10 +13,10 @@ an AXI4-Lite slave.
 
 ![routed layout](runs/trg_routed.png)
 
-The picture is the final database of release 1.2, drawn by run 43, which
-run 44, the release run, repeats byte for byte: the SRAM rows along the
+The picture is the final database of release 1.3, drawn by run 46, the
+release run, which repeats run 45 byte for byte: the SRAM rows along the
 north edge, the receive pins on the south edge, and the capture strips at
-the west and east edges. The second picture (`make spare_picture`, run 43)
+the west and east edges. The second picture (`make spare_picture`, run 46)
 shows the 121 spare clusters in red, with their 100 um reach, over the cell
 density.
 
@@ -24,105 +24,130 @@ density.
 
 ## Status
 
-The block is **not signed off**, because two of the project's own targets
-are open.
+The block is **not signed off**. Sign-off ends in `SIGNOFF OPEN` on one
+crossings item that the command cannot judge for this design, and two of
+the project's own targets are open.
 
-- Release 1.2 adds spare cells for metal-only ECOs: 121 clusters of eight
-  tied gates, a hold delay cell, an antenna diode and a live scan flop,
-  fixed at the floorplan so that every row outside the capture strips lies
-  within 100 um of one (97.9 um at worst). `make spare_cells` judges them
-  on the final database. The specification gives the plan, and the
-  integration notes say how an ECO uses them.
-- The post-route clock ECO is now the flow stage `5_2_clock_eco`, between
-  detailed routing and the ECO rounds. It takes the `core_clk` skew from
-  0.387 ns on the routed database to 0.358 ns on the final one (slow),
-  against 0.396 ns in release 1.1 and a target of 0.35 ns. The target is
-  still missed, and `signoff/pending` gives the figures and the cause.
-- Release 1.2's release run, run 44, is `make signoff` from a clean clone
-  of its flow commit at the flow's 8 threads, judged against the record
-  that `make record` wrote from run 43. It ended in `SIGNOFF PASS`, 30
-  passed, with the lock and record checks judging, and every stage output
-  equals run 43's (the GDS and SPEF without their dates). Every project
-  check passes except `clock_skew` and `rc_correlation`.
-- The RC correlation check fails: 25.3% of the nets over 100 um have a
+- Release 1.3 changes the core reset. One flip-flop, the core
+  synchronizer's first stage, now samples `core_rst_n`, and the AXI slave's
+  `axi_clk` stage takes its view of a core reset from that flop. Before,
+  the slave had a first stage of its own, and a pin fall that the two flops
+  took one edge apart let the slave raise its ready outputs in an
+  `axi_clk` cycle that started with the core domain in reset. Every
+  documented edge is kept, and the locked testbench passes unchanged. The
+  change was laid out again (run 45), not made as a metal ECO, so the spare
+  cells stay unused.
+- Sign-off's synchroniser scheme lets a first stage feed one flop of its own
+  clock only, and the core synchronizer's first stage now also feeds the
+  AXI slave's stage on the related `axi_clk`. No structure that the scheme
+  admits keeps the two-edge reset latency with ready outputs registered on
+  `axi_clk`, so the item `crossings:synchroniser/core_rst_n` stays open in
+  `signoff/pending` on a row that starts with `tool:`. Two project checks
+  stand in for it: the reset rows of `make final_floorplan` (each reset pin
+  sampled by one flop, whose output reaches only its one second stage on
+  its own clock, flops of a related clock and the scan chain at that second
+  stage), and `make reset_view`, which simulates the reset paths with each
+  sampler one edge late. Both failed on the design before the change.
+- Release 1.3's release run, run 46, is `make signoff` from a clean clone of
+  commit bee82fa at the flow's 8 threads, judged again from commit 674d88e
+  against the record that `make record` wrote from run 45. It ended in
+  `SIGNOFF OPEN`, 29 passed, record 19 of 19, and every stage output equals
+  run 45's (the GDS and SPEF without their dates). Every project check
+  passes except `clock_skew` and `rc_correlation`.
+- The `core_clk` skew target is missed: 0.380 ns on the final database
+  (slow) against 0.35 ns, after 0.358 ns in release 1.2. The new netlist
+  placed differently, and the clock ECO stage took the skew from 0.405 ns
+  on the routed database to 0.380 ns. `signoff/pending` gives the figures
+  and the cause.
+- The RC correlation check fails: 25.9% of the nets over 100 um have a
   global-routing estimate within 10% of the extracted wire delay, against
-  90% (runs 43 and 44; 26.3% in release 1.1). It stays listed in
+  90% (runs 45 and 46; 25.3% in release 1.2). It stays listed in
   `signoff/pending`.
 - Release 1.0 does not repeat on another host (runs 30 and 31), because
-  its floorplan ordered registers by their memory addresses. Releases 1.1
-  and 1.2 order them by name. Release 1.1 repeated on two machines (runs
-  38 and 40), and release 1.2 repeated on one (runs 43 and 44).
+  its floorplan ordered registers by their memory addresses. Later
+  releases order them by name. Release 1.1 repeated on two machines (runs
+  38 and 40), and releases 1.2 and 1.3 on one each (runs 43 and 44, runs
+  45 and 46).
 
-Every release 1.2 figure below comes from run 44, the release run, and
-run 43 gave the same figures. The report lines are quoted in the run
+Every release 1.3 figure below comes from run 46, the release run, and
+run 45 gave the same figures. The report lines are quoted in the run
 records.
 
 ## Targets
 
-| Target | Required | Release 1.2 (run 44) | Release 1.1 (run 40) | Status |
+| Target | Required | Release 1.3 (run 46) | Release 1.2 (run 44) | Status |
 | --- | --- | --- | --- | --- |
-| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.330 ns | +0.316 ns | met |
-| Setup at sign-off, project target | at least +0.26 ns | +0.330 ns | +0.316 ns | met |
-| Flow's final setup against sign-off's | within 0.03 ns | 0.000 ns (+0.330 and +0.330) | 0.000 ns | met |
-| Setup WNS after placement | at least +0.60 ns | +0.615 ns | +0.619 ns | met |
-| Setup WNS after the clock tree | at least +0.35 ns, project target +0.50 ns | +0.593 ns | +0.602 ns | met |
-| Setup WNS after global routing | at least +0.15 ns | +0.480 ns | +0.503 ns | met |
-| Clock ECO stage, rerouted and re-extracted | setup no worse than the routed database's, hold at least 0 | -0.141 ns against -0.141 ns, hold +0.052 ns (before the ECO rounds) | not a stage | met |
-| Hold, `func` and `shift` | no violation | +0.081 ns (fast) | +0.074 ns (fast) | met |
-| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.084 ns over 825 endpoints (fast) | +0.189 ns | met |
-| `core_clk` skew, final database | at most 0.35 ns (slow) | 0.358 ns (slow), 0.230 ns (typical), 0.153 ns (fast) | 0.396 ns (slow) | not met |
-| `core_clk` mean insertion delay, final database | at most 2.2 ns (slow) | 1.551 ns | 1.559 ns | met |
-| Power, sustained workload | at most 37.10 mW | 33.19 mW | 32.02 mW | met |
-| Clock slew | 150 ps (typical) | 98.8 ps | 65.7 ps | met |
+| Reset pins, one sampler each (`make final_floorplan`, `make reset_view`) | each reset pin sampled by one flop, the AXI readies low in every cycle that starts in reset with any sampler one edge late | pass (3 pins; 128 cases) | two samplers of `core_rst_n` (not checked then) | met |
+| Sign-off's crossings check | every crossing with the structure of its scheme | `synchroniser/core_rst_n` open on a `tool:` row | pass | open |
+| Core clock, setup at sign-off | 8.533 ns at the slow corner, WNS at least 0 | +0.317 ns | +0.330 ns | met |
+| Setup at sign-off, project target | at least +0.26 ns | +0.317 ns | +0.330 ns | met |
+| Flow's final setup against sign-off's | within 0.03 ns | 0.000 ns (+0.317 and +0.317) | 0.000 ns (+0.330 and +0.330) | met |
+| Setup WNS after placement | at least +0.60 ns | +0.601 ns | +0.615 ns | met |
+| Setup WNS after the clock tree | at least +0.35 ns, project target +0.50 ns | +0.600 ns | +0.593 ns | met |
+| Setup WNS after global routing | at least +0.15 ns | +0.501 ns | +0.480 ns | met |
+| Clock ECO stage, rerouted and re-extracted | setup no worse than the routed database's, hold at least 0 | -0.247 ns against -0.248 ns, hold +0.022 ns (before the ECO rounds) | -0.141 ns against -0.141 ns, hold +0.052 ns (before the ECO rounds) | met |
+| Hold, `func` and `shift` | no violation | +0.079 ns (fast) | +0.081 ns (fast) | met |
+| Hold between `core_clk` and `axi_clk` | every endpoint listed, none below 0 | +0.098 ns over 825 endpoints (fast) | +0.084 ns over 825 endpoints (fast) | met |
+| `core_clk` skew, final database | at most 0.35 ns (slow) | 0.380 ns (slow), 0.261 ns (typical), 0.185 ns (fast) | 0.358 ns (slow), 0.230 ns (typical), 0.153 ns (fast) | not met |
+| `core_clk` mean insertion delay, final database | at most 2.2 ns (slow) | 1.553 ns | 1.551 ns | met |
+| Power, sustained workload | at most 37.10 mW | 33.62 mW | 33.19 mW | met |
+| Clock slew | 150 ps (typical) | 123.1 ps | 98.8 ps | met |
 | Slew, capacitance, fanout | Liberty's limits | 0 pins over | 0 pins over | met |
-| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,409 | 37,409 | met |
+| Cells, as sign-off counts them | 38,000 planned at C = 6, first estimated at 32,000 | 37,468 | 37,409 | met |
 | SRAM macros | 8 | 8 | 8 | met |
-| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 49.6% | 49.0% | met |
+| Utilization at 1.6:1 | 50% (48% to 52%) on the final database | 49.7% | 49.6% | met |
 | Die area, frozen outline | 3,055,000 to 3,057,000 um2 | 3,056,052 um2 | 3,056,052 um2 | met |
 | Receive throughput | 8 symbols per cycle | 8.0 | 8.0 | met |
 | Full-slot reply | 262 cycles | 262 | 262 | met |
 | Turnaround | at most 14 cycles, equal on every lane | 10, spread 0 | 10, spread 0 | met |
-| Static IR drop, block's share | 1% per rail, slow corner | 0.16% (VDD), 0.26% (VSS) | 0.20% (VDD), 0.25% (VSS) | met |
-| Current density | the kit's DC limits, slow corner | 30.2% of the limit at worst (Metal1) | 31.1% (Metal1) | met |
-| RC correlation | 90% of nets over 100 um within 10% | 25.3% | 26.3% | not met |
+| Static IR drop, block's share | 1% per rail, slow corner | 0.15% (VDD), 0.24% (VSS) | 0.16% (VDD), 0.26% (VSS) | met |
+| Current density | the kit's DC limits, slow corner | 28.3% of the limit at worst (Metal1) | 30.2% of the limit at worst (Metal1) | met |
+| RC correlation | 90% of nets over 100 um within 10% | 25.9% | 25.3% | not met |
 | DRC, main rules | no marker | 0 | 0 | met |
-| DRC, extra rules (run apart) | no marker | 0 markers, 862 rules, on run 43's GDS, which equals run 44's without its date | 0 markers, 862 rules, on run 40's own GDS | met, not on run 44's own file |
+| DRC, extra rules (run apart) | no marker | not finished when this release was recorded (started on run 46's own GDS at 19:53, about two hours) | 0 markers, 862 rules, on run 43's GDS, which equals run 44's without its date | not judged |
 | LVS | clean | clean | clean | met |
 | Antennas | no violation | 0 nets | 0 nets | met |
 | Line coverage | at least 90% | 98.9% | 98.9% | met |
 | Mutants caught | at least 85% | 100% | 100% | met |
-| Scan shift through every chain | every bit through | 10 of 10 chains, 6,719 flops | 10 of 10 chains | met |
+| Scan shift through every chain | every bit through | 10 of 10 chains, 6,718 flops | 10 of 10 chains, 6,719 flops | met |
 | No unknown control output after reset | four-state simulation | 0 unknown | 0 unknown | met |
-| Spare clusters | about 100, from the spread | 121 | none | met |
-| Spare mix, each cluster | NAND2, NOR2, inverter, AOI21, XNOR2, MUX2, 300 um buffer, hold delay cell, diode, scan flop with reset, ties | `sg13g2_nand2_1`, `nor2_1`, `inv_1`, `a21oi_1`, `xnor2_1`, `mux2_1`, `buf_8`, `dlygate4sd3_1`, `antennanp`, `sdfrbpq_1`, two `tielo` | none | met |
-| Spare logic cells | 2% to 3% of the logic cells | 1,089 (2.9% of 37,409) | none | met |
-| Spare spread | every row within 100 um of a cluster, capture strips aside | 97.9 um at worst | none | met |
-| Spare area and leakage | reported | 1,452 cells, 22,393 um2, 1.8 to 1.9 uW (see below) | none | reported |
-| Spare cells, `make spare_cells` | count, mix, ties, open outputs, live flops on the trees and chains, unmoved | pass | none | met |
+| Spare clusters | about 100, from the spread | 121 | 121 | met |
+| Spare mix, each cluster | NAND2, NOR2, inverter, AOI21, XNOR2, MUX2, 300 um buffer, hold delay cell, diode, scan flop with reset, ties | as release 1.2 | `sg13g2_nand2_1`, `nor2_1`, `inv_1`, `a21oi_1`, `xnor2_1`, `mux2_1`, `buf_8`, `dlygate4sd3_1`, `antennanp`, `sdfrbpq_1`, two `tielo` | met |
+| Spare logic cells | 2% to 3% of the logic cells | 1,089 (2.9% of 37,468) | 1,089 (2.9% of 37,409) | met |
+| Spare spread | every row within 100 um of a cluster, capture strips aside | 97.9 um at worst | 97.9 um at worst | met |
+| Spare area and leakage | reported | 1,452 cells, 22,393 um2, 1.9 uW (see below) | 1,452 cells, 22,393 um2, 1.8 to 1.9 uW (see below) | reported |
+| Spare cells, `make spare_cells` | count, mix, ties, open outputs, live flops on the trees and chains, unmoved | pass | pass | met |
 
 The project's own targets (the tree's margin, sign-off setup, the flow's
 agreement with sign-off, the clock ECO stage, skew, mean insertion delay
 and power) are judged by `make stage_wns`, `make clock_skew` and
 `make power_breakdown` with the values at the head of their Makefile rules,
-and the spare cells by `make spare_cells`. Power breaks down as 23.37 mW in
-the clock network, 4.77 mW in registers, 4.91 mW in combinational logic,
+and the spare cells by `make spare_cells`. Power breaks down as 23.68 mW in
+the clock network, 4.49 mW in registers, 5.32 mW in combinational logic,
 0.04 mW in the SRAMs and 0.06 mW of leakage. The spare flops take about
-1 mW at their clock pins, since they run on every cycle. That figure, from
-`make power_breakdown`'s spare unit, read 0.97 and 1.08 mW on the equal
-databases of runs 43 and 44, and the cause of the difference was not found.
+1.1 mW at their clock pins, since they run on every cycle. The spare unit
+of `make power_breakdown` is not repeatable: it read 1.193 and 1.209 mW in
+all on the equal databases of runs 45 and 46 (0.97 and 1.08 mW at the
+clock pins in runs 43 and 44), and the cause was not found.
 
 ## Closed and open
 
-Closed in release 1.2: spare cells for metal-only ECOs, checked by
-`make spare_cells`, and the clock ECO as a stage of the flow. `axi_clk`'s
-mean insertion delay is now 0.063 ns after `core_clk`'s at the slow corner,
-within the specification's 0.07 ns (0.092 ns in release 1.1). Every
-target that release 1.1 met is met again.
+Closed in release 1.3: the core reset pin is sampled by one flip-flop, and
+the AXI slave's view of a core reset comes from it. The reset view check
+(`make reset_view`, with its selftest in `make ci`) and the reset rows of
+`check_floorplan.py` (in `make ci` on the placed database and in
+`make final_floorplan`) hold it. Interface now gives the overrun bit's set
+and clear edges, the lane counters' counting edges, the timers at an arm
+or disarm, the edges of a reply's bank reads and of a host bank access,
+the AXI response latency and the outcomes at a core reset. Every target
+that release 1.2 met is met again, and `axi_clk`'s mean insertion delay is
+0.005 ns before `core_clk`'s at the slow corner, within 0.07 ns.
 
-Open: the `core_clk` skew target and the RC correlation target, both in
-`signoff/pending` with their best figures and causes. The clock network
-draws 23.4 mW against the specification's planned 20 mW, which comes
-within the power target.
+Open: sign-off's crossings item for `core_rst_n` (a `tool:` row, see
+Status), the `core_clk` skew target and the RC correlation target, all in
+`signoff/pending` with their figures and causes. The clock network draws
+23.7 mW against the specification's planned 20 mW, which comes within the
+power target.
 
 ## Releases
 
@@ -155,6 +180,16 @@ that record, ran commit f97a16c, whose flow 323b4ee keeps but for the flow
 library's version file, which enters no stage output, and the spare cell
 unit of `make power_breakdown`.
 
+Release 1.3 is the commit that follows run 46 with its records. Its flow
+library (1.3), RTL and sign-off configuration, the record included, are
+those of commit 674d88e, from which run 46 was judged. Run 46 built commit
+bee82fa, whose flow, RTL and sign-off configuration equal 674d88e's but for
+the record, and run 45, from which `make record` wrote that record, built
+commit a2ef22f, whose flow and RTL are the same. The change was laid out again
+rather than made as a metal ECO. The project keeps no ECO script or patch
+outside the flow's own stages, so none is left behind by the new layout,
+and the spare cells are unused.
+
 A clone carries branch `main` and no tags. `make tags` creates them from
 the table: an annotated `v<release>` on the release commit and
 `flow-<flow library>` on the flow commit. It checks every commit first, so
@@ -162,11 +197,11 @@ a commit that the clone lacks fails the command before any tag is made. A
 tag already on the same commit is kept, and one on another commit fails.
 
 The flow library's version is in `flow/lib/VERSION`, and every stage log
-prints it (`flow: library 1.2`). `make signoff` leaves
+prints it (`flow: library 1.3`). `make signoff` leaves
 `build/trg/run_manifest.txt` with the commit, the tool versions, the kit,
 the host and the hash of every stage output, and each run record carries
 it. Runs 28 and 29 came before the manifest, and the manifests of runs 31,
-34, 35, 37, 38, 40, 43 and 44 are kept in `runs/`.
+34, 35, 37, 38, 40, 43, 44, 45 and 46 are kept in `runs/`.
 
 ## Layout of the repository
 
