@@ -158,6 +158,7 @@ Every release is a row of `releases.csv`, with the full commit hashes:
 | 1.0 | 765dbf8 | 1.0 | 2347995 | 29 | SIGNOFF PASS on its own machine; not signed off | rc_correlation: 24.2% of nets within 10% against 90% (run 28); a rebuild on another machine of the same kind failed the record check |
 | 1.1 | bf549ce | 1.1 | 230f9b6 | 40 | SIGNOFF PASS; not signed off | core_clk_skew: 0.396 ns of skew against 0.35 ns (run 40); rc_correlation: 26.3% of nets within 10% against 90% (run 40) |
 | 1.2 | 99fd6b0 | 1.2 | 323b4ee | 44 | SIGNOFF PASS; not signed off | core_clk_skew: 0.358 ns of skew against 0.35 ns (run 44); rc_correlation: 25.3% of nets within 10% against 90% (run 44) |
+| 1.3 | 10c0c42 | 1.3 | 674d88e | 46 | SIGNOFF OPEN; not signed off | crossings:synchroniser/core_rst_n: tool: the scheme admits one load on a first stage (run 46); core_clk_skew: 0.380 ns of skew against 0.35 ns (run 46); rc_correlation: 25.9% of nets within 10% against 90% (run 46) |
 
 Release 1.0 is commit 765dbf8, which follows run 29's record with the
 design review's closing rows. Its flow library, RTL and sign-off
@@ -180,7 +181,7 @@ that record, ran commit f97a16c, whose flow 323b4ee keeps but for the flow
 library's version file, which enters no stage output, and the spare cell
 unit of `make power_breakdown`.
 
-Release 1.3 is the commit that follows run 46 with its records. Its flow
+Release 1.3 is commit 10c0c42, which follows run 46 with its records. Its flow
 library (1.3), RTL and sign-off configuration, the record included, are
 those of commit 674d88e, from which run 46 was judged. Run 46 built commit
 bee82fa, whose flow, RTL and sign-off configuration equal 674d88e's but for
