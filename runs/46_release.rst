@@ -78,8 +78,10 @@ Extra DRC rules
 
 The kit's extra rules (all 862, ``extra_rules = true`` in a scratch copy
 of the configuration, ``signoff run --only drc`` in its own ``--out``)
-started on run 46's own GDS at 19:53. Its result is given in the README
-and below when it has ended.
+started on run 46's own GDS at 19:53. The deck ``extra4`` (latch-up
+rules) was still running at 22:18 and the check had not ended when
+release 1.3 was recorded, so release 1.3 has no result of the extra rules.
+The main rules passed in both runs (``drc``, 3 of 3).
 
 Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), KLayout 0.30.8,
 signoff 1.6d, flow library 1.3; the kit and host are in
