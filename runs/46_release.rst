@@ -78,10 +78,17 @@ Extra DRC rules
 
 The kit's extra rules (all 862, ``extra_rules = true`` in a scratch copy
 of the configuration, ``signoff run --only drc`` in its own ``--out``)
-started on run 46's own GDS at 19:53. The deck ``extra4`` (latch-up
-rules) was still running at 22:18 and the check had not ended when
-release 1.3 was recorded, so release 1.3 has no result of the extra rules.
-The main rules passed in both runs (``drc``, 3 of 3).
+ran on run 46's own GDS from 19:53 to 22:22, after release 1.3's
+commit had been written. The check's own ``--out`` folder is shown as
+``out/``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 8914 s
+   gds/wires: 0 shapes of the database are missing from the GDS
+   gds/cells: 0 cells differ between the GDS and the database
+   deck: ran 862 KLayout rules; markers in out/drc
+   figures: drc_violations 0
 
 Tools: Yosys 0.69+post, OpenROAD 26Q2 (OpenSTA 3.1.0), KLayout 0.30.8,
 signoff 1.6d, flow library 1.3; the kit and host are in

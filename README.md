@@ -104,7 +104,7 @@ records.
 | Current density | the kit's DC limits, slow corner | 28.3% of the limit at worst (Metal1) | 30.2% of the limit at worst (Metal1) | met |
 | RC correlation | 90% of nets over 100 um within 10% | 25.9% | 25.3% | not met |
 | DRC, main rules | no marker | 0 | 0 | met |
-| DRC, extra rules (run apart) | no marker | not finished when this release was recorded (started on run 46's own GDS at 19:53, about two hours) | 0 markers, 862 rules, on run 43's GDS, which equals run 44's without its date | not judged |
+| DRC, extra rules (run apart) | no marker | 0 markers, 862 rules, on run 46's own GDS (8,914 s, after the release commit) | 0 markers, 862 rules, on run 43's GDS, which equals run 44's without its date | met |
 | LVS | clean | clean | clean | met |
 | Antennas | no violation | 0 nets | 0 nets | met |
 | Line coverage | at least 90% | 98.9% | 98.9% | met |
